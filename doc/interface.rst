@@ -1,0 +1,400 @@
+Interface specification
+=======================
+
+``gnss_engine`` is the snapshot GNSS positioning engine of the asset-tracker chip. The host
+configures it and reads its results over a 32-bit AXI4-Lite slave. A trigger from the
+always-on timer starts a capture of 1 to 8 ms of 2-bit I/Q samples from the RF front end. A
+search then correlates each listed satellite over a list of Doppler bins and writes the best
+code phase of each satellite into the satellite table. A solve computes position, clock bias
+and coarse time from that table.
+
+This document states what is seen at the ports and in the registers. Arithmetic that the
+results depend on is given in the plan (doc/plan.rst, sections "Arithmetic" and "Solver").
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - Core clock, 115 MHz (8.6956 ns).
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low.
+   * - ``axi_clk``
+     - in
+     -
+     - AXI clock, 57.5 MHz. Made outside the block by dividing ``clk`` by two, rising edges
+       aligned with rising edges of ``clk``.
+   * - ``axi_aresetn``
+     - in
+     - async
+     - AXI reset, active low.
+   * - ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_awvalid``, ``axi_awready``
+     - in/out
+     - ``axi_clk``
+     - Write address channel. ``axi_awprot`` is ignored.
+   * - ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_wvalid``, ``axi_wready``
+     - in/out
+     - ``axi_clk``
+     - Write data channel.
+   * - ``axi_bresp[1:0]``, ``axi_bvalid``, ``axi_bready``
+     - out/in
+     - ``axi_clk``
+     - Write response channel.
+   * - ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_arvalid``, ``axi_arready``
+     - in/out
+     - ``axi_clk``
+     - Read address channel. ``axi_arprot`` is ignored.
+   * - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid``, ``axi_rready``
+     - out/in
+     - ``axi_clk``
+     - Read data channel.
+   * - ``trigger``
+     - in
+     - ``clk``
+     - Capture trigger from the always-on timer.
+   * - ``timestamp[31:0]``
+     - in
+     - ``clk``
+     - Always-on timer value, latched when a trigger is taken.
+   * - ``irq``
+     - out
+     - ``clk``
+     - Interrupt, active high, level.
+   * - ``fe_clk``
+     - in
+     -
+     - Front-end sample clock, 16.384 MHz, asynchronous to ``clk``.
+   * - ``fe_rst_n``
+     - in
+     - async
+     - Front-end reset, active low.
+   * - ``fe_i[1:0]``, ``fe_q[1:0]``
+     - in
+     - ``fe_clk``
+     - Sample, sign and magnitude: bit 1 set means negative, bit 0 set means magnitude 3
+       (else 1).
+   * - ``fe_valid``
+     - in
+     - ``fe_clk``
+     - The sample is valid in this ``fe_clk`` cycle. At 4.096 Msps it is high in one
+       ``fe_clk`` cycle of four, but it may be high in any cycle.
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - static
+     - Scan shift enable and scan test mode. Held low in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     - ``scan_clk``
+     - Scan chains. ``scan_out`` is held low while ``scan_mode`` is low.
+
+All inputs with a timing budget are captured by a register at the block edge, and all such
+outputs come straight from a register.
+
+AXI4-Lite slave
+---------------
+
+- Addresses are byte addresses of 32-bit registers. ``axi_awaddr[1:0]`` and
+  ``axi_araddr[1:0]`` are ignored.
+- One transfer is served at a time. A write is accepted when address and data are both
+  valid, and ``axi_awready`` and ``axi_wready`` are asserted together.
+- When a write and a read are both waiting in the same cycle, the write is served first.
+  Otherwise transfers are served in the order in which they were accepted.
+- Every AXI input is registered at the pin. A ready is asserted for one cycle at a time, so
+  that back-to-back transfers see at least one cycle without ready between them.
+- A write to an unmapped address has no effect and returns SLVERR. A read of an unmapped
+  address returns 0 with SLVERR. All other accesses return OKAY, except as stated under
+  Resets.
+- ``axi_wstrb`` is honoured byte by byte. In a read-write register a byte whose strobe is low
+  keeps its value. In COMMAND and IRQ_STATUS such a byte acts as zeros.
+- A satellite-table window access (TABLE_DATA_HI write, TABLE_DATA_LO read) made while
+  SOLVE_BUSY is set is held, with no response, until the solve ends. It is then served.
+
+Registers
+---------
+
+Reset values are 0 unless stated. Fields not listed read as 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 8 65
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x474E5353.
+   * - 0x004
+     - CTRL
+     - RW
+     - [2:0] CAPTURE_MS, capture length in ms minus one (0 to 7 for 1 to 8 ms).
+       [4] TRIGGER_ENABLE.
+   * - 0x008
+     - COMMAND
+     - WO
+     - Write 1 to start. [0] START_SEARCH, [1] START_SOLVE. Reads 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] CAPTURE_BUSY, [1] SEARCH_BUSY, [2] SOLVE_BUSY, [3] FE_ACTIVE (the front end is out
+       of reset, as seen through the synchronizer).
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - [0] CAPTURE_DONE, [1] CAPTURE_ABORT, [2] BIN_DONE, [3] SEARCH_DONE, [4] SOLVE_DONE,
+       [5] TRIGGER_ERROR, [6] COMMAND_ERROR.
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - [6:0], one enable for each IRQ_STATUS bit.
+   * - 0x018
+     - TIMESTAMP
+     - RO
+     - ``timestamp`` as sampled at the clock edge at which the last capture's trigger was
+       taken.
+   * - 0x01C
+     - CAPTURE_INFO
+     - RO
+     - [1:0] ABORT_CAUSE of the last capture: 0 none, 1 front-end reset, 2 no sample word
+       for 2,048 cycles.
+   * - 0x020
+     - SEARCH_CFG
+     - RW
+     - [3:0] SAT_COUNT, satellites searched (slots 0 to SAT_COUNT-1). [12:8] BIN_COUNT,
+       Doppler bins. A written 0 is stored as 1, and a SAT_COUNT over 12 is stored as 12.
+       Reset value 0x0101.
+   * - 0x024
+     - DOPPLER_START
+     - RW
+     - Carrier NCO word of bin 0, two's complement, in units of 4.096 MHz / 2^32.
+   * - 0x028
+     - DOPPLER_STEP
+     - RW
+     - NCO word added for each further bin, two's complement, same unit.
+   * - 0x030, 0x034, 0x038
+     - PRN_LIST0..2
+     - RW
+     - Byte k of PRN_LISTn holds the PRN of slot 4n+k in bits [4:0], as PRN number minus one
+       (0 to 31 for PRN 1 to 32).
+   * - 0x040
+     - SOLVE_CFG
+     - RW
+     - [11:0] SAT_MASK, slots that the solve uses. [18:16] CANDIDATE_LOG2, 0 to 6; a written 7
+       is stored as 6. [31:24] ITERATIONS, sweeps for each candidate; a written 0 is stored
+       as 1. Reset value 0x0100_0000.
+   * - 0x044
+     - SEARCH_CYCLES
+     - RO
+     - Core cycles from the start of the last search to its end.
+   * - 0x048
+     - BINS_DONE
+     - RO
+     - Bins completed since the last START_SEARCH was taken.
+   * - 0x04C
+     - SOLVE_CYCLES
+     - RO
+     - Core cycles of the last solve.
+   * - 0x080
+     - TABLE_INDEX
+     - RW
+     - [5:0] entry of the satellite table that the window addresses.
+   * - 0x084
+     - TABLE_DATA_LO
+     - RW
+     - Write: stores bits [31:0] of the entry in the write holding register; the table is
+       not touched. Read: reads entry TABLE_INDEX from the table, returns its bits [31:0] and
+       keeps bits [63:32] in the read holding register.
+   * - 0x088
+     - TABLE_DATA_HI
+     - RW
+     - Write: writes {this word, write holding register} to entry TABLE_INDEX as one 64-bit
+       write, then increments TABLE_INDEX (63 wraps to 0). Read: returns the read holding
+       register, then increments TABLE_INDEX.
+   * - 0x0C0 to 0x0D0
+     - SOLUTION_X, _Y, _Z, CLOCK_BIAS, COARSE_TIME
+     - RO
+     - Solver corrections to the a-priori position, clock bias and time, two's complement
+       Q7.24 (light-milliseconds, milliseconds, and the unit of the RATE column).
+   * - 0x0D4
+     - SOLUTION_COST
+     - RO
+     - Bits [47:16] of the best candidate's residual sum of squares.
+   * - 0x0D8
+     - SOLUTION_CANDIDATE
+     - RO
+     - [5:0] index of the best candidate.
+
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. It comes from a register,
+so it follows IRQ_STATUS one cycle later.
+
+Satellite table
+---------------
+
+The table is 64 entries of 64 bits. Slot s (0 to 11) uses entries 4s to 4s+3. Entries 48 to
+63 are free for the host. The host loads the first two entries of each slot. The search
+writes the rest, with a bit mask, so that host fields in entry 4s+1 are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - Entry
+     - Bits
+     - Written by
+     - Field
+   * - 4s
+     - [15:0], [31:16], [47:32]
+     - host
+     - LOS_X, LOS_Y, LOS_Z: unit vector from the a-priori position to the satellite,
+       two's complement Q1.14.
+   * - 4s
+     - [63:48]
+     - host
+     - RATE: the satellite's range rate in the coarse-time unit, Q1.14.
+   * - 4s+1
+     - [31:0]
+     - host
+     - PREDICTED: code delay predicted at the a-priori position, clock bias and time, Q7.24
+       ms. Only its fraction of a millisecond is used.
+   * - 4s+1
+     - [41:32]
+     - search
+     - CODE_INDEX: correlation peak position, 0 to 1023, in 1/1024 ms.
+   * - 4s+1
+     - [52:48]
+     - search
+     - BEST_BIN: Doppler bin of the peak.
+   * - 4s+2
+     - [31:0], [63:32]
+     - search
+     - PEAK, LEFT: non-coherent sum at CODE_INDEX and at CODE_INDEX-1 (mod 1024).
+   * - 4s+3
+     - [31:0], [63:32]
+     - search
+     - RIGHT, NOISE: sum at CODE_INDEX+1 (mod 1024), and the mean of all 1,024 sums of the
+       best bin.
+
+Operation
+---------
+
+Capture
+~~~~~~~
+
+The trigger is sampled at each rising edge of ``clk``. It is taken at the first edge at
+which it is sampled high after being sampled low, when TRIGGER_ENABLE is set. While
+TRIGGER_ENABLE is clear, ``trigger`` is ignored.
+
+- If no capture, search or solve is busy and FE_ACTIVE is set, the trigger starts a capture.
+  TIMESTAMP takes ``timestamp`` as sampled at the same edge, CAPTURE_BUSY is set and
+  ABORT_CAUSE is cleared.
+- Otherwise TRIGGER_ERROR is set and nothing else changes.
+
+A capture stores (CAPTURE_MS+1) x 4,096 samples. The first one stored is the first sample
+with ``fe_valid`` high after the start has reached the ``fe_clk`` domain, a few ``fe_clk``
+cycles after the trigger. When the last one is in memory, CAPTURE_BUSY clears and
+CAPTURE_DONE is set. The capture aborts, clears CAPTURE_BUSY and sets CAPTURE_ABORT, when
+the front end is in reset (ABORT_CAUSE 1), or when no 16-sample word has reached the core
+domain for 2,048 core cycles (ABORT_CAUSE 2). At 4.096 Msps words arrive every 449 cycles.
+After an abort the capture memory content is undefined.
+
+Search
+~~~~~~
+
+START_SEARCH starts a search when no capture, search or solve is busy. Otherwise
+COMMAND_ERROR is set and the command is ignored. If START_SEARCH and START_SOLVE are written
+together, COMMAND_ERROR is set and neither starts.
+
+For each slot s below SAT_COUNT, for each bin b below BIN_COUNT, with carrier word
+DOPPLER_START + b x DOPPLER_STEP, the search correlates each of the CAPTURE_MS+1 milliseconds
+of the capture with the slot's C/A code and sums the squared magnitudes. BIN_DONE is set
+when a bin's sum is complete. The bin with the highest peak gives CODE_INDEX, BEST_BIN,
+PEAK, LEFT, RIGHT and NOISE, which are written to the slot's entries once its last bin is
+done. Of bins with equal peaks the first is kept, and of equal sums within a bin the lowest
+index. SEARCH_BUSY then clears and SEARCH_DONE is set.
+
+In steady state one bin takes at most 11,500 core cycles for each millisecond of the
+capture.
+
+Solve
+~~~~~
+
+START_SOLVE starts a solve when no capture, search or solve is busy (else COMMAND_ERROR).
+The solve uses the slots in SAT_MASK, tries 2^CANDIDATE_LOG2 clock-bias candidates with
+ITERATIONS sweeps each, and writes SOLUTION_* of the candidate with the least cost. The
+first candidate is kept among equal costs. SOLVE_BUSY then clears and SOLVE_DONE is set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - AXI read and write waiting in the same cycle
+     - The write is served first, then the read.
+   * - IRQ_STATUS write of 1 in the same cycle as the event that sets the bit
+     - The bit stays set. The event is never lost.
+   * - A trigger while a capture, search or solve is busy
+     - TRIGGER_ERROR is set. The running operation is not disturbed.
+   * - A trigger while the front end is in reset
+     - TRIGGER_ERROR is set. No capture starts.
+   * - A command while a capture, search or solve is busy
+     - COMMAND_ERROR is set. The command is ignored.
+   * - A window access during a solve
+     - Held until the solve ends, then served. The solve reads the table as it was at its
+       start.
+   * - A solve started between the two halves of a table write
+     - The entry keeps its old 64-bit value until TABLE_DATA_HI is written. The solve never
+       sees a half-written entry.
+   * - A search result write and a window access in the same cycle
+     - The search result is written first. The window access is served in the next cycle.
+   * - A window write to an entry that the search writes later
+     - The search's bits win where both write. Host fields in entry 4s+1 are kept.
+
+Resets
+------
+
+Each of the three resets acts alone. It is asserted asynchronously and released through a
+two-flop synchronizer in its own clock domain. It must be held low for at least 300 ns, so
+that every domain sees it. While ``scan_mode`` is high the synchronizers are bypassed and the
+pins act directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Resets the register bank, the engine and the read side of the sample FIFO. Every
+       register returns to its reset value and ``irq`` goes low. A capture, search or solve
+       in progress is lost. The FIFO's write side is held in reset until the core has left
+       reset. The AXI slave accepts no new address while the core is in reset, and a
+       transfer that it had accepted completes with SLVERR (read data 0).
+   * - ``axi_aresetn``
+     - Resets the AXI slave alone. All AXI outputs go low. A transfer in progress is dropped
+       without a response. A write that had already been passed to the register bank takes
+       effect exactly once, or not at all if it had not. The engine keeps running, and the
+       registers and ``irq`` keep their state.
+   * - ``fe_rst_n``
+     - Resets the FIFO's write side, and its read side through a synchronized copy. Samples
+       are dropped. A capture in progress aborts with ABORT_CAUSE 1. FE_ACTIVE reads 0, and a
+       trigger sets TRIGGER_ERROR.
+
+No port accepts a transfer while the logic behind it is in reset. An access in the first
+cycle after a reset ends waits, without error, until the synchronized reset state allows it.

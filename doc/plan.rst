@@ -1,0 +1,479 @@
+Snapshot GNSS engine: specification
+===================================
+
+``gnss_engine`` is one flat hard block in IHP SG13G2. It captures up to 8 ms of 2-bit I/Q
+samples, correlates each satellite against its C/A replica by 1,024-point FFTs for a list of
+Doppler bins, and solves position, clock bias and coarse time. It runs at 115 MHz, holds
+about 31,000 standard cells and 12 SRAM macros, and is delivered as revision A (base
+outline) and revision B (a north strip given up), both from one frozen netlist.
+
+Ports, registers and what the host sees are in doc/interface.rst. This document fixes the
+arithmetic, the units and their interfaces, the memories, the clocks and the floorplan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Registers
+   * - ``clk``
+     - 8.6956 ns
+     - 0.261 ns
+     - 0.05 ns
+     - engine, register bank, FIFO read side
+   * - ``axi_clk``
+     - 17.3912 ns
+     - 0.522 ns
+     - 0.05 ns
+     - AXI slave
+   * - ``fe_clk``
+     - 61.035 ns
+     - 1.831 ns
+     - 0.05 ns
+     - sample port, FIFO write side
+   * - ``scan_clk`` (mode ``shift``)
+     - 40 ns
+     - 1.2 ns
+     - 0.05 ns
+     - every flop, on the ports ``clk``, ``axi_clk`` and ``fe_clk``
+
+``axi_clk`` is ``clk`` divided by two outside the block, with rising edges aligned. The
+crossings between ``axi_clk`` and ``clk`` are timed by STA and have no synchronizer. A
+one-cycle ``axi_clk`` pulse is seen by two ``clk`` edges, so every request and
+acknowledgement between the two domains is a toggle, and data beside it is held until the
+toggle is answered. ``fe_clk`` is asynchronous: the sample FIFO crosses by Gray pointers and
+two-flop synchronizers.
+
+Each domain's reset is released by its own ``gnss_reset_sync``. Its state reaches the other
+domains through ``gnss_sync``, and logic that accepts a transfer reads only that copy.
+Registers that another domain or an SRAM pin samples are cleared at a clock edge, not by the
+asynchronous reset, so that an asynchronous assertion cannot cut a handshake or an SRAM
+write in half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Made by
+     - Domain
+     - Meaning
+   * - ``core_rst_n``
+     - ``u_core_reset``
+     - ``clk``
+     - core reset, released synchronously
+   * - ``axi_rst_n``
+     - ``u_axi_reset``
+     - ``axi_clk``
+     - AXI reset
+   * - ``fe_core_rst_n``
+     - ``u_fe_reset``
+     - ``fe_clk``
+     - front-end reset
+   * - ``core_active_axi``
+     - ``u_core_active_axi``
+     - ``axi_clk``
+     - the core is out of reset
+   * - ``core_active_fe``
+     - ``u_core_active_fe``
+     - ``fe_clk``
+     - the core is out of reset
+   * - ``axi_active_core``
+     - ``u_axi_active_core``
+     - ``clk``
+     - the AXI slave is out of reset
+   * - ``fe_active_core``
+     - ``u_fe_active_core``
+     - ``clk``
+     - the front end is out of reset (STATUS.FE_ACTIVE)
+
+Data flow and schedule
+----------------------
+
+A capture and a search never overlap. The search runs this loop, in the sequencer:
+
+.. code-block:: text
+
+   for slot s in 0 .. SAT_COUNT-1
+       replica pass: code generator -> FFT load, 10 forward stages -> replica RAMs
+       for bin b in 0 .. BIN_COUNT-1
+           for millisecond m in 0 .. CAPTURE_MS
+               load phase: wipe-off of ms m -> ping-pong buffer L
+                           detector reads the previous result from buffer not L
+               FFT phase:  20 stages on buffer L (result in natural order in L)
+               L = not L
+   final detector pass
+
+Every load phase carries the detector pass of the millisecond before it, when there is one,
+so that the detector never needs cycles of its own. The replica pass loads the buffer L too,
+and its load phase also carries a pending detector pass. After the last millisecond of the
+search one detector pass runs alone.
+
+Cycle budget of one millisecond of one bin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - wipe-off, one point a cycle, with capture read and pipeline latency
+     - 1,024 + about 12
+   * - 20 stages of 512 butterflies
+     - 10,240
+   * - pipeline drain between stages, at most 8 cycles each
+     - 160
+   * - handshakes
+     - about 8
+   * - total
+     - about 11,444, against 11,500
+
+``FFT_WIDTH`` (package ``gnss_pkg``) is 16, and may be 14 or 15. A drain longer than 10
+cycles a stage breaks the budget.
+
+Arithmetic
+----------
+
+Every rule below is bit-exact. ``FW`` is ``FFT_WIDTH``. ``>>>`` is an arithmetic shift,
+``sat_N(x)`` clamps x to the range of an N-bit two's complement number, and
+``round_N(x) = (x + 2^(N-1)) >>> N``.
+
+Capture memory
+~~~~~~~~~~~~~~
+
+Sample j of a capture (0 to 32,767) is the nibble ``{fe_i[1], fe_i[0], fe_q[1], fe_q[0]}``
+at bits [4(j mod 16)+3 : 4(j mod 16)] of word j / 16. Word w (0 to 2,047) is row w mod 512
+of ``u_capture_ram`` w / 512. Millisecond m holds words 256m to 256m+255. A sample's value is
+-1 or +1 for bit 0 clear, -3 or +3 for bit 0 set, negative for bit 1 set.
+
+Wipe-off
+~~~~~~~~
+
+For bin frequency word ``f`` (32 bits), sample n of the millisecond (0 to 4,095) has carrier
+phase ``p(n) = (n * f) mod 2^32``; the phase starts at 0 in every millisecond. The carrier
+table index is ``k = p(n)[31:28]``, with
+
+.. code-block:: text
+
+   COS[k] = round(15 cos(2 pi (k + 0.5) / 16)),  SIN[k] = round(15 sin(2 pi (k + 0.5) / 16))
+   k      0   1   2   3   4   5   6   7   8   9  10  11  12  13  14  15
+   COS   15  12   8   3  -3  -8 -12 -15 -15 -12  -8  -3   3   8  12  15
+   SIN    3   8  12  15  15  12   8   3  -3  -8 -12 -15 -15 -12  -8  -3
+
+The mix removes the carrier: ``y_re = I*COS[k] + Q*SIN[k]``, ``y_im = Q*COS[k] - I*SIN[k]``.
+Point t (0 to 1,023) of the millisecond sums samples 4t to 4t+3, and is shifted into the FFT
+word: ``x_re(t) = (sum of y_re) << (FW - 10)``, likewise ``x_im``. The sum lies within
++-254, so no saturation is needed.
+
+Replica
+~~~~~~~
+
+The C/A code of PRN P is the standard Gold code: G1 = 1 + x^3 + x^10, G2 = 1 + x^2 + x^3 +
+x^6 + x^8 + x^9 + x^10, both starting at all ones, and chip = G1 output XOR the two G2 phase
+selector taps of PRN P (the GPS interface specification's code phase assignment table). The
+first ten chips of PRN 1 are octal 1440. A chip of 0 is +1, a chip of 1 is -1.
+
+The code phase starts at chip 0 with fraction 0 at sample 0 and advances by ``1023 << 20``
+in a 32-bit fraction for each sample. When the fraction wraps, the chip index advances, and
+after chip 1,022 comes chip 0. Replica point t sums the code values of samples 4t to 4t+3
+(so lies in -4, -2, 0, 2, 4) and is shifted: ``r_re(t) = sum << (FW - 5)``, ``r_im(t) = 0``.
+
+FFT
+~~~
+
+Points are complex, each part FW bits, and stored as ``{im, re}`` in one 32-bit SRAM word
+(bits [FW-1:0] and [16+FW-1:16], sign-extended to 16 bits each).
+
+Twiddles: ``WR[k] = round((2^(FW-1) - 1) cos(2 pi k / 1024))`` and
+``WI[k] = -round((2^(FW-1) - 1) sin(2 pi k / 1024))`` for k = 0 to 511, rounding half away
+from zero. ``W[k] = WR[k] + j WI[k]``.
+
+Forward transform, decimation in frequency, stages s = 0 to 9, span ``h = 512 >> s``. For
+every index i with bit (9-s) clear, a = X[i], b = X[i+h], ``k = (i mod h) << s``:
+
+.. code-block:: text
+
+   sum  = a + b                 (FW+1 bits, no rounding yet)
+   diff = a - b
+   stages 0 to 8:   X[i]   = sat_FW(round_1(sum))
+                    X[i+h] = sat_FW(round_FW(diff * W[k]))     complex product, full precision
+   stage 9 (h = 1): X[i]   = sat_FW(round_1(sum))                      plain transform
+                    X[i+1] = sat_FW(round_1(diff))
+
+Each part of a complex product is formed in full precision (``re = dr*WR - di*WI``,
+``im = dr*WI + di*WR``) before the rounding shift. Stage 9 in correlation mode routes the
+sum leg through the multiplier instead (finding D2):
+
+.. code-block:: text
+
+   stage 9, correlation:  X[2m]   = sat_FW(round_(S+1)(sum * C[2m]))
+                          X[2m+1] = sat_FW(round_1(diff))
+
+with ``S = 2 FW - 19`` (13 at FW 16) and ``C`` the conjugate replica spectrum. The output is
+in bit-reversed order: address 2m holds spectrum index bitrev(2m), 0 to 511, and address
+2m+1 holds index bitrev(2m+1), 512 to 1,023.
+
+Replica spectrum: the replica points take the ten stages of the plain transform, and the
+outputs of stage 9 are conjugated on the way to memory, ``C = re + j sat_FW(-im)``.
+``u_replica_ram0`` row m holds C[2m] and ``u_replica_ram1`` row m holds C[2m+1].
+
+Inverse transform, decimation in time, on the bit-reversed result, stages t = 0 to 9, span
+``h = 1 << t``. For every index i with bit t clear, a = X[i], b = X[i+h],
+``k = (i mod h) << (9 - t)``:
+
+.. code-block:: text
+
+   stage 0, correlation:  b' = round_S(b * C[i+1])                  (i = 2m)
+   stages 1 to 9:         b' = round_(FW-1)(b * conj(W[k]))
+   all stages:            X[i] = sat_FW(a + b'),  X[i+h] = sat_FW(a - b')
+
+``b'`` is kept at FW+2 bits without saturation. The inverse has no scaling; its output is in
+natural order and is the circular correlation of the millisecond with the replica: a code
+delay of d points gives a peak at index d.
+
+Memory layout: ping-pong buffer 0 is ``u_fft_ram0`` and ``u_fft_ram1``, buffer 1 is
+``u_fft_ram2`` and ``u_fft_ram3``. Address i (10 bits) lies in the buffer's second RAM when
+the XOR of its ten bits is 1, at row ``i >> 1``. The two operands of a butterfly differ in one
+bit, so they always lie in different RAMs. Each stage reads one buffer and writes the other,
+so the 20 stages of a correlation end in the buffer that was loaded.
+
+Detector
+~~~~~~~~
+
+For each point of the inverse result, ``q = (re^2 + im^2) >> D`` with ``D = max(0, 2 FW - 29)``
+(3 at FW 16, 1 at 15), as a 32-bit unsigned number. The sum memory ``u_sum_ram`` row j holds
+the sums of points 2j (bits [31:0]) and 2j+1 (bits [63:32]). In the first millisecond of a
+bin the sum is written as q. In later ones ``sum = min(sum + q, 2^32 - 1)`` (finding D3).
+
+In the pass of a bin's last millisecond the detector also finds, over the final sums:
+PEAK, the largest sum, with CODE_INDEX its lowest index; LEFT and RIGHT, the sums at
+CODE_INDEX-1 and +1 modulo 1,024; and NOISE, the sum of all 1,024 final sums shifted right by
+10. A bin replaces the slot's best bin when its PEAK is strictly larger, or when it is bin 0.
+After the slot's last bin the best bin is written to the table (doc/interface.rst).
+
+Solver
+~~~~~~
+
+All values are two's complement. Unknowns are ``x = (dx, dy, dz, db, dt)`` in Q7.24; rows of
+the geometry are ``H[s] = (-LOS_X, -LOS_Y, -LOS_Z, 2^14, RATE)`` in Q1.14. Only slots in
+SAT_MASK take part, in increasing slot order.
+
+Triangle fit, for each slot, with y0 = PEAK, yl = LEFT, yr = RIGHT (unsigned 32 bits):
+
+.. code-block:: text
+
+   m     = min(yl, yr);   den = y0 - m;   num = yr - yl     (33-bit signed)
+   delta = 0 when den = 0 or y0 < max(yl, yr),
+           else sign(num) * floor((|num| << 15) / den)      (Q.16 of a point, |delta| <= 2^15)
+   tau   = (CODE_INDEX << 14) + (delta >>> 2)               (Q7.24 ms)
+
+Column norms and their reciprocals, once per solve, for j = 0 to 4:
+
+.. code-block:: text
+
+   d[j]   = sum over s of H[s][j]^2                          (32-bit unsigned, Q2.28)
+   inv[j] = 0 when d[j] = 0, else min(2^31 - 1, floor(2^59 / d[j]))
+
+For each candidate c from 0 to 2^CANDIDATE_LOG2 - 1, with ``off = c << (24 - CANDIDATE_LOG2)``:
+
+.. code-block:: text
+
+   e[s] = wrap(tau[s] - PREDICTED[s] - off) + off           wrap(v) = v[23:0] sign-extended
+   x    = 0
+   repeat ITERATIONS times, for j = 0 to 4:
+       g     = sum over s of H[s][j] * e[s]                 (64-bit accumulate)
+       gq    = sat_32(g >>> 14)
+       step  = (gq * inv[j]) >>> 31                         (64-bit product, low 32 bits kept)
+       x[j]  = x[j] + step                                  (32 bits, wrapping)
+       e[s]  = e[s] - ((H[s][j] * step) >>> 14)             (for each s, 32 bits, wrapping)
+   cost = sum over s of (e[s] >>> 8)^2                      (64-bit)
+
+The candidate with the least cost (the first among equals) gives SOLUTION_X to COARSE_TIME
+(x), SOLUTION_COST (cost bits [47:16]) and SOLUTION_CANDIDATE.
+
+Every product runs on one pipelined 32 x 32 multiplier with a 64-bit accumulator. A
+dependent operation sees its result at most 7 cycles after its operand is read from the
+satellite table: read address (cycle 0), SRAM (1), operand register (2), three multiplier
+stages (3 to 5), accumulate (6), result on the bypass (7). The accumulator feeds back in one
+cycle, through a parallel-prefix adder. Quotients come from a serial divider.
+
+Units and interfaces
+--------------------
+
+All unit signals are on ``clk`` unless stated. A pulse is one ``clk`` cycle high. Buses that
+carry a request are held until the request is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Memories
+     - Clock
+   * - ``gnss_axi_slave``
+     -
+     - ``axi_clk``
+   * - ``gnss_regs``
+     -
+     - ``clk``
+   * - ``gnss_capture``
+     - ``u_capture_ram0..3`` (512x64)
+     - ``fe_clk`` and ``clk``
+   * - ``gnss_wipeoff``
+     -
+     - ``clk``, gated while no search runs
+   * - ``gnss_fft``
+     - ``u_fft_ram0..3``, ``u_replica_ram0..1`` (512x32)
+     - ``clk``, gated while no search runs
+   * - ``gnss_detector``
+     - ``u_sum_ram`` (512x64)
+     - ``clk``, gated while no search runs
+   * - ``gnss_solver``
+     - ``u_satellite_ram`` (64x64)
+     - ``clk``, gated while idle
+   * - ``gnss_sequencer``
+     -
+     - ``clk``
+
+AXI slave to register bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``req_toggle`` (``axi_clk``) changes once for each request. ``req_write``, ``req_addr[11:0]``,
+``req_wdata[31:0]`` and ``req_wstrb[3:0]`` are held with it. The register bank serves the
+request and changes ``ack_toggle`` (``clk``), with ``ack_rdata[31:0]`` and ``ack_error`` held
+beside it. The bank ignores ``req_toggle`` while ``axi_active_core`` is low, and then makes
+``ack_toggle`` follow it. The slave accepts a new address only while ``core_active_axi`` is
+high and ``ack_toggle`` equals ``req_toggle``. If ``core_active_axi`` falls with a request
+open, the slave answers it with SLVERR and clears ``req_toggle``.
+
+Register bank to engine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cfg_capture_ms[2:0]``, ``cfg_trigger_enable``
+     - regs
+     - CTRL fields
+   * - ``cfg_sat_count[3:0]``, ``cfg_bin_count[4:0]``
+     - regs
+     - SEARCH_CFG fields, already clamped
+   * - ``cfg_doppler_start[31:0]``, ``cfg_doppler_step[31:0]``
+     - regs
+     - carrier words
+   * - ``cfg_prn_list[59:0]``
+     - regs
+     - PRN minus one of slot s at bits [5s+4:5s]
+   * - ``cfg_sat_mask[11:0]``, ``cfg_candidate_log2[2:0]``, ``cfg_iterations[7:0]``
+     - regs
+     - SOLVE_CFG fields, already clamped
+   * - ``start_search``, ``start_solve``
+     - regs
+     - pulses, given only when the engine is idle
+   * - ``capture_busy``, ``search_busy``, ``solve_busy``
+     - units
+     - levels
+   * - ``event_capture_done``, ``event_capture_abort``, ``event_trigger_error``
+     - capture
+     - pulses
+   * - ``event_bin_done``, ``event_search_done``
+     - sequencer
+     - pulses
+   * - ``event_solve_done``
+     - solver
+     - pulse
+   * - ``capture_timestamp[31:0]``, ``capture_abort_cause[1:0]``
+     - capture
+     - held
+   * - ``solution_x/y/z/bias/time[31:0]``, ``solution_cost[31:0]``, ``solution_candidate[5:0]``
+     - solver
+     - held
+
+Satellite table ports of the solver
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window (from the register bank): ``window_request`` (level), ``window_write``,
+``window_index[5:0]``, ``window_wdata[63:0]``; ``window_ack`` (pulse) and
+``window_rdata[63:0]`` (valid with the ack). Result writes (from the detector):
+``result_request`` (level), ``result_index[5:0]``, ``result_wdata[63:0]``,
+``result_mask[63:0]``; ``result_ack`` (pulse). The solver serves its own reads first while it
+runs, then result writes, then the window, which waits while ``solve_busy`` is set.
+
+Capture read port
+~~~~~~~~~~~~~~~~~
+
+``capture_read`` and ``capture_word[10:0]`` from the wipe-off, ``capture_data[63:0]`` back,
+valid exactly ``CAPTURE_READ_LATENCY`` = 4 cycles after the request.
+
+Sequencer to wipe-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``wipe_start`` (pulse), ``wipe_replica`` (1 for a replica pass), ``wipe_frequency[31:0]``,
+``wipe_ms[2:0]``, ``wipe_prn[4:0]`` (held during the pass); ``wipe_done`` (pulse, after the
+last point). The wipe-off sends ``point_valid``, ``point_index[9:0]``, ``point_re[FW-1:0]`` and
+``point_im[FW-1:0]`` to the FFT, one point a cycle at most, in index order.
+
+Sequencer to FFT
+~~~~~~~~~~~~~~~~
+
+``fft_load_buffer`` (held during a load phase): the buffer that points go to.
+``fft_start`` (pulse), ``fft_replica`` (1: ten forward stages to the replica RAMs; 0: the
+20-stage correlation), ``fft_buffer``; ``fft_done`` (pulse, when the last write of the last
+stage is in memory).
+
+Sequencer to detector
+~~~~~~~~~~~~~~~~~~~~~
+
+``detect_start`` (pulse), ``detect_first``, ``detect_last``, ``detect_slot_last``,
+``detect_bin[4:0]``, ``detect_slot[3:0]``, ``detect_buffer`` (held during the pass);
+``detect_done`` (pulse, after the pass and, for a slot's last bin, after the table writes).
+The detector reads the FFT by ``detect_read``, ``detect_index[9:0]`` and ``detect_buffer``,
+and gets ``detect_re``, ``detect_im`` exactly ``DETECT_READ_LATENCY`` = 4 cycles later.
+
+During a load phase the wipe-off writes buffer L and the detector reads the other buffer
+only. During an FFT phase neither touches the FFT memories.
+
+Clock gates
+~~~~~~~~~~~
+
+``gnss_clock_gate`` wraps ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. The
+FFT, wipe-off and detector clocks run while ``search_busy`` is set or ``start_search`` is
+high. The solver's clock runs while ``solve_busy``, ``start_solve``, ``window_request`` or
+``result_request`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Wrapper
+     - Unit
+   * - ``u_capture_ram0..3``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``gnss_sram_512x64``
+     - ``u_capture``
+   * - ``u_fft_ram0..3``, ``u_replica_ram0..1``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - ``gnss_sram_512x32``
+     - ``u_fft``
+   * - ``u_sum_ram``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - ``gnss_sram_512x64``
+     - ``u_detector``
+   * - ``u_satellite_ram``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - ``gnss_sram_64x64``
+     - ``u_solver``
+
+A wrapper takes ``enable``, ``write``, ``address``, ``write_data`` and ``write_mask`` (bit
+mask, 1 writes), and gives ``read_data`` from a register in the wrapper, two cycles after the
+request. Its inputs come straight from registers of the unit. ``A_DLY`` is tied to 1 and the
+BIST inputs to 0.
