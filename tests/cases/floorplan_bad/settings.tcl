@@ -1,0 +1,5 @@
+set macro_halo 5.0
+set pin_channel 40.0
+set north_band 110.0
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal4-Metal5
