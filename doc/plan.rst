@@ -408,7 +408,8 @@ Capture read port
 ~~~~~~~~~~~~~~~~~
 
 ``capture_read`` and ``capture_word[10:0]`` from the wipe-off, ``capture_data[63:0]`` back,
-valid exactly ``CAPTURE_READ_LATENCY`` = 4 cycles after the request.
+valid exactly ``CAPTURE_READ_LATENCY`` = 4 cycles after the request, and held until the
+next read's data replaces it. The wipe-off uses each word for four cycles.
 
 Sequencer to wipe-off
 ~~~~~~~~~~~~~~~~~~~~~

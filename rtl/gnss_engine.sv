@@ -254,7 +254,7 @@ module gnss_engine
     .timestamp           (timestamp),
     .cfg_capture_ms      (cfg_capture_ms),
     .cfg_trigger_enable  (cfg_trigger_enable),
-    .engine_busy         (search_busy | solve_busy),
+    .engine_busy         (search_busy | solve_busy | start_search | start_solve),
     .capture_busy        (capture_busy),
     .event_capture_done  (event_capture_done),
     .event_capture_abort (event_capture_abort),
@@ -267,11 +267,13 @@ module gnss_engine
   );
 
   // SEARCH CLOCK
+  // The gated units also get edges while the core is in reset, so that their
+  // SRAM pin registers, which clear at a clock edge, are cleared.
   logic search_clk;
 
   gnss_clock_gate u_search_clock_gate (
     .clk         (clk),
-    .enable      (search_busy | start_search),
+    .enable      (search_busy | start_search | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
@@ -414,7 +416,7 @@ module gnss_engine
 
   gnss_clock_gate u_solver_clock_gate (
     .clk         (clk),
-    .enable      (solve_busy | start_solve | event_solve_done | window_request | result_request),
+    .enable      (solve_busy | start_solve | event_solve_done | window_request | result_request | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (solver_clk)
   );

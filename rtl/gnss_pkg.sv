@@ -9,6 +9,5 @@ package gnss_pkg;
   localparam int DETECT_READ_LATENCY = 4;
 
   localparam int SLOTS = 12;
-  localparam int CAPTURE_WORDS = 2048;
 
 endpackage
