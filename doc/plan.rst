@@ -131,8 +131,11 @@ Cycle budget of one millisecond of one bin:
    * - total
      - about 11,444, against 11,500
 
-``FFT_WIDTH`` (package ``gnss_pkg``) is 16, and may be 14 or 15. A drain longer than 10
-cycles a stage breaks the budget.
+A drain longer than 10 cycles a stage breaks the budget.
+
+``FFT_WIDTH`` (package ``gnss_pkg``) is 14. The first synthesis of the whole engine gave
+39,562 cells at width 16, 38,905 at 15 and 37,930 at 14, so 14 comes nearest the planned
+31,000. The solver, at about 15,700 cells, is most of the excess over the plan's estimate.
 
 Arithmetic
 ----------

@@ -1,7 +1,7 @@
 // Shared sizes of the GNSS engine.
 package gnss_pkg;
 
-  localparam int FFT_WIDTH = 16;
+  localparam int FFT_WIDTH = 14;
   localparam int PRODUCT_SHIFT = 2 * FFT_WIDTH - 19;
   localparam int DETECT_SHIFT = (2 * FFT_WIDTH > 29) ? 2 * FFT_WIDTH - 29 : 0;
 
