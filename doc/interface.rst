@@ -110,13 +110,20 @@ AXI4-Lite slave
   valid, and ``axi_awready`` and ``axi_wready`` are asserted together.
 - When a write and a read are both waiting in the same cycle, the write is served first.
   Otherwise transfers are served in the order in which they were accepted.
-- Every AXI input is registered at the pin. A ready is asserted for one cycle at a time, so
-  that back-to-back transfers see at least one cycle without ready between them.
-- A write to an unmapped address has no effect and returns SLVERR. A read of an unmapped
-  address returns 0 with SLVERR. All other accesses return OKAY, except as stated under
-  Resets.
+- Every AXI input but ``axi_bready`` and ``axi_rready`` is registered at the pin. A ready is
+  asserted for one cycle at a time, so that back-to-back transfers see at least one cycle
+  without ready between them. ``axi_bready`` and ``axi_rready`` pass through one gate into the
+  ``axi_bvalid`` and ``axi_rvalid`` registers, because a registered copy would learn of the
+  response handshake one cycle late and repeat the response to a master that holds its
+  ready high.
+- All 12 address bits are decoded. A write to an unmapped address has no effect and returns
+  SLVERR. A read of an unmapped address returns 0 with SLVERR. A write to a read-only
+  register has no effect and returns OKAY. All other accesses return OKAY, except as stated
+  under Resets.
 - ``axi_wstrb`` is honoured byte by byte. In a read-write register a byte whose strobe is low
-  keeps its value. In COMMAND and IRQ_STATUS such a byte acts as zeros.
+  keeps its value. In COMMAND and IRQ_STATUS such a byte acts as zeros. The table window has
+  no byte mask: a TABLE_DATA_LO or TABLE_DATA_HI write updates the strobed bytes of its half
+  of a 64-bit write holding register, and a TABLE_DATA_HI write then commits all 64 bits.
 - A satellite-table window access (TABLE_DATA_HI write, TABLE_DATA_LO read) made while
   SOLVE_BUSY is set is held, with no response, until the solve ends. It is then served.
 
@@ -198,15 +205,17 @@ Reset values are 0 unless stated. Fields not listed read as 0 and ignore writes.
    * - 0x044
      - SEARCH_CYCLES
      - RO
-     - Core cycles from the start of the last search to its end.
+     - Core cycles in which SEARCH_BUSY was set during the last search. Cleared when a search
+       starts.
    * - 0x048
      - BINS_DONE
      - RO
-     - Bins completed since the last START_SEARCH was taken.
+     - [8:0] bins completed since the last START_SEARCH was taken.
    * - 0x04C
      - SOLVE_CYCLES
      - RO
-     - Core cycles of the last solve.
+     - Core cycles in which SOLVE_BUSY was set during the last solve. Cleared when a solve
+       starts.
    * - 0x080
      - TABLE_INDEX
      - RW
@@ -355,6 +364,8 @@ Where requests meet
      - TRIGGER_ERROR is set. No capture starts.
    * - A command while a capture, search or solve is busy
      - COMMAND_ERROR is set. The command is ignored.
+   * - A trigger taken at the edge at which a command would start a search or solve
+     - The capture starts. COMMAND_ERROR is set and the command is ignored.
    * - A window access during a solve
      - Held until the solve ends, then served. The solve reads the table as it was at its
        start.
@@ -398,3 +409,6 @@ pins act directly.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first
 cycle after a reset ends waits, without error, until the synchronized reset state allows it.
+For up to two ``axi_clk`` cycles after ``rst_n`` falls, before the synchronized core state
+reaches the AXI slave, an address can still be accepted. That transfer completes with
+SLVERR.
