@@ -60,8 +60,12 @@ set_input_delay {*}$sample_reference -max $sample_budget [get_ports {fe_i* fe_q*
 set_input_delay {*}$sample_reference -min 0 [get_ports {fe_i* fe_q* fe_valid}]
 
 # ASYNCHRONOUS RESETS
-# rst_n and fe_rst_n are asserted at any time and released through the reset synchronizers, so they have no
-# clock. Each keeps a bound of one core period to every flop it reaches, with hold left out.
+# A zero input delay only names the clock of each reset pin.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock fe_clk [get_ports fe_rst_n]
+
+# rst_n and fe_rst_n are asserted at any time and released through the reset synchronizers, so a bound of one
+# core period to every flop they reach replaces the clocked check, and hold is not checked.
 set_max_delay -ignore_clock_latency 8.6956 -from [get_ports {rst_n fe_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fe_rst_n}]
 
@@ -74,7 +78,9 @@ set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fe_clk]
 
 # SCAN PORTS
+set_input_delay 0 -clock clk [get_ports scan_in*]
+
 # scan_in reaches only the scan data pins, which the library checks whatever scan_en holds. The value is never
-# captured in func, so it keeps a bound of one core period in place of a budget, with hold left out.
+# captured in func, so it keeps a bound of one core period in place of a budget, and hold is not checked.
 set_max_delay -ignore_clock_latency 8.6956 -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
