@@ -1,0 +1,36 @@
+source flow/settings.tcl
+load_stage 4 scan_swap
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails, Metal5 straps along the rows and TopMetal1 straps across them as the block's supply pins.
+# Metal1 and Metal5 both run east to west, so the rails join the TopMetal1 straps by via stacks. TopMetal2 is
+# left to the chip. The Metal5 straps lie halfway between two rails, where they leave room for the rails'
+# via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset [expr {$tm1_strap_pitch / 2}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM GRID
+# Metal5 straps cross each macro's upright Metal4 supply pins and meet the core's TopMetal1 straps. Their pitch
+# is under the height of the shortest supply pin (VDDARRAY! of the 64x64 macro, 18.9 um) less a strap, so
+# every supply pin gets a via.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $sram_strap_pitch -offset $row_height
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen -failed_via_report [stage_file 5 pdn_failed_vias.rpt txt]
+
+save_stage 5 pdn

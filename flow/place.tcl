@@ -1,0 +1,52 @@
+source flow/settings.tcl
+load_stage 5 pdn
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# NETLIST CLEAN-UP
+# Synthesis buffers were chosen before any cell had a place, so they go and repair buffers anew. Each tie pin
+# gets a tie cell of its own, next to its load, to avoid buffer trees behind shared ties.
+remove_buffers
+repair_tie_fanout
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. scan_en and scan_mode are held by case analysis in func, so
+# they get theirs by name.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -routability_driven -timing_driven
+write_db [stage_file 6 global]
+
+# SCAN CHAINS
+if {$scan_stitch} {
+  source flow/scan_stitch.tcl
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design -case_ports
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# Cells added since the grid (ties, port buffers, scan gates and latches) join the supplies here.
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set report [stage_file 6 place_timing txt]
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay max -digits 3 -sort_by_slack >> $report
+report_design_area >> $report
+
+save_stage 6 place
+write_verilog [stage_file 6 place v]

@@ -1,0 +1,107 @@
+# DESIGN AND FILES
+set design gnss_engine
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+set build_root [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set stage_dir $build_root/$design/$revision
+set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_root/$design/synth/$design.v"}]
+set func_sdc constraints/$design.func.sdc
+file mkdir $stage_dir
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach memory $memories {
+  lappend slow_libs $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+}
+
+# Wire values fitted to the kit's extraction rules, from the kit's own flow platform.
+set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+set threads 8
+
+# FLOORPLAN
+# The die is a 1.6:1 box less a south-west notch of 40% of its width and 45% of its height, and die_width is
+# its only free figure. The first full synthesis gave 0.59 mm2 of standard cells. With 1.3 times that for scan
+# flops, the clock tree and repair, 50% at the routed stage needs 1.54 mm2 of rows. The macros take 1.28 mm2
+# and their halos, the core margins and the cut row ends about 0.18 mm2, so the L must hold 3.0 mm2. That is
+# 82% of a box 2,420 um wide. The macro stage prints the forecast, so a later synthesis shows when to resize.
+set die_width 2420.0
+set aspect 1.6
+set notch_width_share 0.40
+set notch_height_share 0.45
+set site_width 0.48
+set row_height 3.78
+set core_margin_x 7.68                    ;# 16 sites, die edge to core
+set core_margin_y 7.56                    ;# two rows, die edge to core
+
+# MACROS
+set macro_halo 5.0                        ;# keep-out around every macro, rows are cut to it
+set least_row 20.0                        ;# shorter row pieces beside macros are dropped
+set pin_channel 80.0                      ;# least channel that a macro's pin edge faces
+set abut_gap 10.0                         ;# between macro edges without pins
+set edge_gap 10.0                         ;# pinless macro edge to core edge
+set north_band 110.0                      ;# least depth under the north edge kept free of macros
+set butterfly_channel 250.0               ;# between the two rows of the FFT cluster
+
+# PINS
+set north_ports {clk rst_n axi_clk axi_aresetn axi_awaddr axi_awprot axi_awvalid axi_awready axi_wdata axi_wstrb
+  axi_wvalid axi_wready axi_bresp axi_bvalid axi_bready axi_araddr axi_arprot axi_arvalid axi_arready axi_rdata
+  axi_rresp axi_rvalid axi_rready}
+set east_ports {trigger timestamp irq}
+set notch_ports {fe_clk fe_rst_n fe_valid fe_i fe_q}
+set south_ports {scan_en scan_mode scan_in scan_out}
+set horizontal_pin_layer Metal3           ;# east edge and the notch's east edge
+set vertical_pin_layer Metal4             ;# north and south edges and the notch's top edge
+set north_pin_pitch 4.8
+set east_pin_pitch 2.52
+set south_pin_pitch 4.8
+set notch_pin_pitch 4.8
+
+# POWER GRID
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 30.24                  ;# eight rows
+set m5_strap_offset [expr {4.5 * $row_height}]
+set sram_strap_pitch 15.12                ;# four rows, over the macros only
+set tm1_strap_width 4.0
+set tm1_strap_pitch 75.6
+
+# PLACEMENT
+set signal_layers Metal2-Metal5
+set clock_layers Metal4-Metal5
+set place_density 0.60
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh*
+  sg13g2_fill* sg13g2_decap* sg13g2_antennanp sg13g2_sdfbbp_1}
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_chains 8
+set scan_stitch [expr {![info exists ::env(SCAN_STITCH)] || $::env(SCAN_STITCH)}]
+set lockup_latch sg13g2_dllrq_1
+
+# STAGE DATABASES
+proc stage_file {number name {suffix odb}} {
+  return $::stage_dir/${number}_${name}.$suffix
+}
+
+proc load_stage {number name} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  read_db [stage_file $number $name]
+  read_sdc $::func_sdc
+  source $::wire_rc_script
+  set_thread_count $::threads
+}
+
+proc save_stage {number name} {
+  write_db [stage_file $number $name]
+  write_def [stage_file $number $name def]
+}
