@@ -1,9 +1,8 @@
-# Plants three faults in a copy of the placed design: a turned macro, a loose supply pin and a piece of grid
-# that joins nothing.
 source flow/settings.tcl
 read_db [stage_file 6 place]
 set block [ord::get_db_block]
 
+# TURNED MACRO
 foreach inst [$block getInsts] {
   if {[string match *u_fft_ram0* [$inst getName]] && [[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -13,6 +12,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# LOOSE SUPPLY PIN
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "sg13g2_inv_1"} {
     [$inst findITerm VDD] disconnect
@@ -20,6 +20,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# GRID ISLAND
 set tech [[ord::get_db] getTech]
 set supply [$block findNet VDD]
 set island [odb::dbSWire_create $supply ROUTED]
@@ -27,6 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 odb::dbSBox_create $island [$tech findLayer Metal3] [expr {1200 * $dbu}] [expr {1420 * $dbu}] \
   [expr {1202 * $dbu}] [expr {int(1420.4 * $dbu)}] STRIPE
 
+# FAULTY COPY
 set stage_dir $::env(FAULT_DIR)
 file mkdir $stage_dir
 write_db [stage_file 6 place]
