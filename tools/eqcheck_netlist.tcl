@@ -1,0 +1,11 @@
+source flow/settings.tcl
+read_db [stage_file 6 place]
+set block [ord::get_db_block]
+
+# SCAN OUTPUTS OFF
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+write_verilog $::env(EQ_NETLIST)

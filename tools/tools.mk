@@ -1,0 +1,160 @@
+# Exported: BUILD_DIR REVISION SYNTH PNR EQCHECK SIGNOFF STAGE_DIR SYNTH_DIR
+# Targets: synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault flow-ci
+
+BUILD_DIR ?= build
+REVISION ?= A
+DESIGN := gnss_engine
+PYTHON ?= python3
+THREADS := 8
+comma := ,
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR REVISION
+
+SYNTH_DIR := $(BUILD_DIR)/$(DESIGN)/synth
+STAGE_DIR := $(BUILD_DIR)/$(DESIGN)/$(REVISION)
+FUNC_SDC := constraints/$(DESIGN).func.sdc
+SHIFT_SDC := constraints/$(DESIGN).shift.sdc
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS := $(foreach size,512x64 512x32 64x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json")).get("inc") or []))')
+
+# CONTENT STAMPS
+# A stage's .inputs file holds the hashes of what it reads and is rewritten only when they change, so a stage
+# is redone on a change of content, not of dates.
+define hash_inputs
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*/| |'; echo "$(2)"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+.PHONY: FORCE synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault \
+  flow-ci
+FORCE:
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs: design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl /opt/signoff/sdc.tcl FORCE
+	$(call hash_inputs,$(CELL_LIB) $(MACRO_LIBS))
+
+$(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(DESIGN) $(FUNC_SDC) \
+	  $(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|^cells\|^area" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own, with a DEF beside it.
+PNR_RUN = $(PNR) -exit flow/$(1).tcl > $(STAGE_DIR)/$(1).log 2>&1 || { tail -30 $(STAGE_DIR)/$(1).log; exit 1; }
+
+$(STAGE_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN).v flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) FORCE
+	$(call hash_inputs)
+$(STAGE_DIR)/1_floorplan.odb: $(STAGE_DIR)/1_floorplan.inputs
+	SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(call PNR_RUN,floorplan)
+
+$(STAGE_DIR)/2_macros.inputs: $(STAGE_DIR)/1_floorplan.odb flow/settings.tcl flow/macros.tcl FORCE
+	$(call hash_inputs)
+$(STAGE_DIR)/2_macros.odb: $(STAGE_DIR)/2_macros.inputs
+	$(call PNR_RUN,macros)
+
+$(STAGE_DIR)/3_pins.inputs: $(STAGE_DIR)/2_macros.odb flow/settings.tcl flow/pins.tcl FORCE
+	$(call hash_inputs)
+$(STAGE_DIR)/3_pins.odb: $(STAGE_DIR)/3_pins.inputs
+	$(call PNR_RUN,pins)
+
+$(STAGE_DIR)/4_scan_swap.inputs: $(STAGE_DIR)/3_pins.odb flow/settings.tcl flow/scan_swap.tcl FORCE
+	$(call hash_inputs)
+$(STAGE_DIR)/4_scan_swap.odb: $(STAGE_DIR)/4_scan_swap.inputs
+	$(call PNR_RUN,scan_swap)
+
+$(STAGE_DIR)/5_pdn.inputs: $(STAGE_DIR)/4_scan_swap.odb flow/settings.tcl flow/pdn.tcl FORCE
+	$(call hash_inputs)
+$(STAGE_DIR)/5_pdn.odb: $(STAGE_DIR)/5_pdn.inputs
+	$(call PNR_RUN,pdn)
+
+SCAN_STITCH ?= 1
+export SCAN_STITCH
+$(STAGE_DIR)/6_place.inputs: $(STAGE_DIR)/5_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(call hash_inputs,,stitch $(SCAN_STITCH))
+$(STAGE_DIR)/6_place.odb $(STAGE_DIR)/6_place.def $(STAGE_DIR)/6_place.v &: $(STAGE_DIR)/6_place.inputs
+	$(call PNR_RUN,place)
+	@head -3 $(STAGE_DIR)/6_place_timing.txt
+
+floorplan: $(STAGE_DIR)/5_pdn.odb
+place: $(STAGE_DIR)/6_place.def
+
+# FLOW CHECKS
+# Fails on a gap in the constraints, a name that matches nothing, an illegal macro or a loose supply.
+UNMATCHED := STA-0349|STA-0351|STA-0363|STA-0366|STA-0471|STA-0473|not found
+check-flow: $(STAGE_DIR)/6_place.odb $(FUNC_SDC) $(SHIFT_SDC)
+	@for mode in func shift; do \
+	  MODE=$$mode $(PNR) -exit flow/check.tcl > $(STAGE_DIR)/check_$$mode.log 2>&1 \
+	    || { grep -h "FAULT\|Error" $(STAGE_DIR)/check_$$mode.log; exit 1; }; \
+	  if grep -E "$(UNMATCHED)" $(STAGE_DIR)/check_$$mode.log; then \
+	    echo "constraints of $$mode name objects that do not exist"; exit 1; fi; \
+	  tail -1 $(STAGE_DIR)/check_$$mode.log; \
+	done
+
+# EQUIVALENCE
+# The placed netlist, with scan_en held at 0 and the scan outputs taken off both sides, against the RTL. The
+# checker refuses links and inputs in its own folder, so it runs in the real folder with inputs one below.
+EQ_DIR = $(realpath $(STAGE_DIR))/eqcheck
+eqcheck: $(STAGE_DIR)/6_place.odb $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) \
+	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR) -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found; then \
+	  echo "note: the RTL leaves some values open (x, undriven or case pragmas in ref.found), so they match any value"; \
+	  echo dont_care > $(EQ_DIR)/golden_x; else echo free > $(EQ_DIR)/golden_x; fi
+	sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@CELL_LIB@|$(CELL_LIB)|' -e "s|@GOLDEN_X@|$$(cat $(EQ_DIR)/golden_x)|" \
+	  -e "s|@MACRO_LIBS@|$(subst $() ,$(comma) ,$(foreach lib,$(MACRO_LIBS),'$(lib)'))|" -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; \
+	  [ $$status -eq 0 ] || { echo "eqcheck ended with $$status: only 0 passes"; exit 1; }
+
+# SIGN-OFF BEFORE ROUTING
+early: $(STAGE_DIR)/6_place.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(STAGE_DIR)/6_place.def
+
+# FLOORPLAN AND SCAN TARGETS
+CHAINS ?= $(SCAN_STITCH)
+check-floorplan: $(STAGE_DIR)/6_place.def
+	$(PYTHON) scripts/check_floorplan.py $(if $(filter 1,$(CHAINS)),--chains) $(STAGE_DIR)/6_place.def
+
+# PLANTED FAULTS
+# Both checks must fail on a bad input. The floorplan check's whole report is compared, the flow check's by
+# the kind of each fault, since cell names follow the netlist.
+check-floorplan-fault:
+	@$(PYTHON) scripts/check_floorplan.py --chains --settings tests/cases/floorplan_bad/settings.tcl \
+	  tests/cases/floorplan_bad/bad.def > $(BUILD_DIR)/floorplan_bad.txt; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "floorplan check ended with $$status on a bad floorplan"; exit 1; }; \
+	  diff tests/cases/floorplan_bad/expected.txt $(BUILD_DIR)/floorplan_bad.txt && echo "floorplan check fails as expected"
+
+FAULT_DIR = $(BUILD_DIR)/$(DESIGN)/$(REVISION)_fault
+check-flow-fault: $(STAGE_DIR)/6_place.odb
+	@FAULT_DIR=$(FAULT_DIR) $(PNR) -exit tests/cases/flow_bad/plant.tcl > $(BUILD_DIR)/flow_bad_plant.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/flow_bad_plant.log; exit 1; }
+	@REVISION=$(REVISION)_fault CHECK_SDC=tests/cases/flow_bad/bad.sdc $(PNR) -exit flow/check.tcl \
+	  > $(BUILD_DIR)/flow_bad.log 2>&1 && { echo "flow check passed a design with planted faults"; exit 1; }; \
+	  while read -r pattern; do \
+	    grep -qE "$$pattern" $(BUILD_DIR)/flow_bad.log || { echo "flow check missed: $$pattern"; exit 1; }; \
+	  done < tests/cases/flow_bad/expected.txt; \
+	  grep -E "FAULT|$(UNMATCHED)" $(BUILD_DIR)/flow_bad.log; echo "flow check fails as expected"
+
+flow-ci: synth place check-flow check-floorplan eqcheck early check-floorplan-fault check-flow-fault
