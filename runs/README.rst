@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, in mode ``func``. Before the clock tree
+the clocks are ideal and parasitics are estimated from placement, so hold is not yet
+meaningful there. Area is standard-cell area without fill, and utilization is that area
+over the area of the placement rows (the L-shaped core less macros and their keep-outs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+     - Utilization
+   * - r01 width study
+     - 2992ada
+     - synthesis
+     - 39,562 (width 16), 38,905 (15), 37,930 (14)
+     - -0.30, -0.28, -0.26 (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r02 placement, wirelength-driven
+     - before fb5fe0d
+     - global and detailed placement
+     - not recorded
+     - -2.50
+     - -162.5
+     - not recorded
+     - not recorded
+     -
+     - not recorded
+     - not recorded
+   * - r03 placement, timing-driven
+     - bf9bc0b
+     - global and detailed placement
+     - 44,013
+     - +0.668
+     - 0
+     - -0.674 (ideal clocks)
+     - 0.099
+     -
+     - 675,766
+     - 43.9%
+
+Records of the runs that decided something:
+
+- r01_width_study.rst
+- r02_r03_placement.rst
