@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff-early signoff
+.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image
 
 all: place
 
@@ -30,6 +30,11 @@ mutants:
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# LAYOUT PICTURE
+image: $(STAGE_DIR)/6_place.def
+	DEF_FILE=$< IMAGE_FILE=doc/images/gnss_engine_A_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_image.tcl > $(STAGE_DIR)/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check bench mutants flow-ci

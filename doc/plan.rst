@@ -481,3 +481,56 @@ A wrapper takes ``enable``, ``write``, ``address``, ``write_data`` and ``write_m
 mask, 1 writes), and gives ``read_data`` from a register in the wrapper, two cycles after the
 request. Its inputs come straight from registers of the unit. ``A_DLY`` is tied to 1 and the
 BIST inputs to 0.
+
+Floorplan
+---------
+
+The outline is a box of 1.6:1 less a south-west notch of 40% of its width and 45% of its
+height, left to the front end's ADC and decimator. The box's width is the one free figure.
+
+- The first full synthesis gave about 0.56 mm² of standard cells at ``FFT_WIDTH`` 14 (r01).
+  Scan flops, the clock tree and repair add about 30% (finding D8), so 50% at the routed stage
+  needs about 1.45 mm² of rows.
+- The 12 macros take 1.28 mm². Their 5 um keep-outs, the core margins and the row pieces
+  under 20 um that are dropped beside them take about 0.18 mm² more.
+- The L must then hold about 2.9 to 3.0 mm², which is 82% of a box 2,420 um wide. The trial
+  die is 2,420.16 x 1,512.00 um with a notch of 968.16 x 680.40 um, and the placed design
+  uses 43.9% of its 1.538 mm² of rows (r03).
+
+The outline is frozen from the routed cell area of the first full pass.
+
+Macros are placed by bandwidth, by the floorplan stage's own queries on the instance names.
+
+- The FFT cluster fills the lower leg. ``u_fft_ram2``, ``u_fft_ram3`` and ``u_replica_ram1``
+  stand along the south edge (MX, pins up), and ``u_fft_ram0``, ``u_fft_ram1`` and
+  ``u_replica_ram0`` along the top of the leg (R0, pins down). The butterfly sits in the
+  channel between them, at least 250 um high. Only the wipe-off's point stream and the
+  detector's reads cross the corner of the L.
+- One column in the north-east holds ``u_sum_ram`` (R0, pins down to the detector above the
+  FFT cluster), ``u_satellite_ram`` (MX, back to back with it, pins up to the solver) and
+  ``u_capture_ram3`` (R0, pins down into the solver's channel).
+- The west arm holds ``u_capture_ram0`` (MX) and ``u_capture_ram1`` (R0) facing each other
+  across the capture channel, with ``u_capture_ram2`` (MX) back to back with
+  ``u_capture_ram1`` and facing the north band.
+- A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
+  apart. A north band of at least 110 um holds no macro, so that revision B moves none.
+- Macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5 straps.
+
+Pins are placed by edge: the AXI port and the clock and reset pins on the north edge, the
+trigger, timestamp and interrupt on the east edge below the revision B strip, the sample
+port on the top edge of the notch, and the scan port on the south edge.
+
+The grid has Metal1 rails, Metal5 straps (2 um wide, every eight rows over the core and every
+four rows over the macros, joining their Metal4 supply pins) and TopMetal1 straps (4 um wide,
+75.6 um apart), which are the block's supply pins. TopMetal2 is left to the chip. Nothing is
+drawn in the notch.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the floorplan and stitched by location into
+eight chains after global placement, balanced to within one flop (659 and 658 flops in r03).
+A chain changes clock domain only through a lockup latch (``sg13g2_dllrq_1``), and no chain
+ends on a synchronizer's first stage. ``scan_mode`` is held high through a whole scan test
+and bypasses the reset synchronizers. ``scan_en`` selects shift. The scan outputs are gated
+by ``scan_mode``, so they are constant in functional operation.
