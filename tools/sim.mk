@@ -23,8 +23,86 @@ $(BUILD_DIR)/sim/%.log: $(RTL_FILES) $(BENCH_FILES) design.json
 	@tail -1 $@.tmp | grep -qx "BENCH PASS" || (tail -20 $@.tmp; echo "run $* did not end with BENCH PASS"; exit 1)
 	@mv $@.tmp $@
 
+# Warnings in the kit's SRAM models are not ours and are passed over; any in the RTL fails.
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module gnss_engine \
-	  -Itb $(SIM_MODELS) $(RTL_FILES)
+	@mkdir -p $(BUILD_DIR)/lint
+	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module gnss_engine \
+	  tools/lint.vlt $(SIM_MODELS) $(RTL_FILES) > $(BUILD_DIR)/lint/lint.log 2>&1 || { cat $(BUILD_DIR)/lint/lint.log; exit 1; }
+	@! grep -E "^%(Error|Warning-[A-Z]+: (rtl|tb)/)" $(BUILD_DIR)/lint/lint.log
+	@echo "lint clean"
 
 .PHONY: sim lint
+
+# SCAN SHIFT SIMULATION
+# The placed netlist runs with cell models written from the kit's Liberty functions and the kit's SRAM
+# models, in zero delay. The chain lengths come from tracing the netlist, and the bench must see its pattern
+# after exactly that many shifts on every chain.
+SCAN_NETLIST ?= $(STAGE_DIR)/6_place.v
+SCAN_DIR = $(STAGE_DIR)/scan_$(notdir $(basename $(SCAN_NETLIST)))
+SRAM_MODELS := $(filter $(KIT_SRAM)/%,$(SIM_MODELS))
+SCAN_BENCH := tests/scan/gnss_scan_tb.sv
+SCAN_SIM = $(SIM) --top gnss_scan_tb +define+FUNCTIONAL --timescale 1ns/1ps $(SRAM_MODELS) $(SCAN_DIR)/cells.v
+
+$(SCAN_DIR)/cells.v: $(SCAN_NETLIST) scripts/liberty_models.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/liberty_models.py --liberty $(CELL_LIB) --netlist $(SCAN_NETLIST) \
+	  --extern 'RM_IHPSG13_1P_*' -o $@
+
+$(SCAN_DIR)/chains.json $(SCAN_DIR)/chains.args &: $(SCAN_NETLIST) scripts/scan_chains.py scripts/liberty_models.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains.py --liberty $(CELL_LIB) --json $(SCAN_DIR)/chains.json \
+	  --plusargs $(SCAN_DIR)/chains.args $(SCAN_NETLIST) > $(SCAN_DIR)/chains.log \
+	  || { grep -m 20 FAULT $(SCAN_DIR)/chains.log; tail -1 $(SCAN_DIR)/chains.log; exit 1; }
+	@grep "^chain\|^scan" $(SCAN_DIR)/chains.log
+
+scan-sim: $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.args $(SCAN_BENCH)
+	$(SCAN_SIM) $(SCAN_NETLIST) $(SCAN_BENCH) -f $(SCAN_DIR)/chains.args > $(SCAN_DIR)/scan_sim.log 2>&1 \
+	  || { tail -20 $(SCAN_DIR)/scan_sim.log; exit 1; }
+	@cat $(SCAN_DIR)/scan_sim.log
+	@tail -1 $(SCAN_DIR)/scan_sim.log | grep -qx "SCAN PASS" || { echo "scan shift run did not end with SCAN PASS"; exit 1; }
+
+# Each planted fault must fail both the chain trace and the shift run, with the message that
+# tests/scan/faults.txt gives for it. The bench keeps the chain lengths of the good netlist.
+SCAN_FAULT_DIR = $(SCAN_DIR)/fault
+scan-sim-fault: $(SCAN_DIR)/cells.v $(SCAN_DIR)/chains.json $(SCAN_DIR)/chains.args $(SCAN_BENCH)
+	@rm -rf $(SCAN_FAULT_DIR) && mkdir -p $(SCAN_FAULT_DIR)
+	python3 tests/scan/plant_fault.py $(SCAN_DIR)/chains.json $(SCAN_NETLIST) $(SCAN_FAULT_DIR)
+	@while read -r fault check pattern; do \
+	  log=$(SCAN_FAULT_DIR)/$$fault.$$check.log; \
+	  if [ ! -f $$log ]; then \
+	    if [ $$check = trace ]; then \
+	      python3 scripts/scan_chains.py --liberty $(CELL_LIB) $(SCAN_FAULT_DIR)/$$fault.v > $$log 2>&1; \
+	    else \
+	      $(SCAN_SIM) $(SCAN_FAULT_DIR)/$$fault.v $(SCAN_BENCH) -f $(SCAN_DIR)/chains.args > $$log 2>&1; \
+	    fi; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ] || tail -1 $$log | grep -qx "SCAN PASS"; then \
+	      echo "scan fault $$fault: the $$check run passed"; exit 1; fi; \
+	  fi; \
+	  grep -qE "$$pattern" $$log || { echo "scan fault $$fault: the $$check run did not report: $$pattern"; \
+	    tail -5 $$log; exit 1; }; \
+	  echo "scan fault $$fault: the $$check run fails as expected: $$(grep -m 1 -oE "$$pattern" $$log)"; \
+	done < tests/scan/faults.txt
+
+# FOUR-STATE RESET CHECK
+XCHECK_DIR = $(BUILD_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/gnss_xcheck_tb.sv
+XCHECK_SIM = $(SIM) --top gnss_xcheck_tb +define+FUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS)
+
+xcheck: $(RTL_FILES) $(XCHECK_BENCH)
+	@mkdir -p $(XCHECK_DIR)
+	$(XCHECK_SIM) $(RTL_FILES) $(XCHECK_BENCH) > $(XCHECK_DIR)/xcheck.log 2>&1 \
+	  || { tail -20 $(XCHECK_DIR)/xcheck.log; exit 1; }
+	@cat $(XCHECK_DIR)/xcheck.log
+	@tail -1 $(XCHECK_DIR)/xcheck.log | grep -qx "XCHECK PASS" || { echo "four-state run did not end with XCHECK PASS"; exit 1; }
+
+xcheck-fault: $(RTL_FILES) $(XCHECK_BENCH)
+	@rm -rf $(XCHECK_DIR)/fault && mkdir -p $(XCHECK_DIR)/fault
+	python3 tests/xcheck/plant_fault.py --output $(XCHECK_DIR)/fault/rtl --list $(XCHECK_DIR)/fault/files.f $(RTL_FILES)
+	@$(XCHECK_SIM) -f $(XCHECK_DIR)/fault/files.f $(XCHECK_BENCH) > $(XCHECK_DIR)/fault/xcheck.log 2>&1 \
+	  && { echo "four-state run passed RTL with a reset removed"; exit 1; }; \
+	  grep -q "axi_bvalid is unknown" $(XCHECK_DIR)/fault/xcheck.log \
+	    || { tail -10 $(XCHECK_DIR)/fault/xcheck.log; echo "four-state run failed, but not on axi_bvalid"; exit 1; }; \
+	  grep -m 1 "axi_bvalid is unknown" $(XCHECK_DIR)/fault/xcheck.log; echo "four-state check fails as expected"
+
+.PHONY: scan-sim scan-sim-fault xcheck xcheck-fault
