@@ -28,8 +28,8 @@ module gnss_fft_butterfly
   localparam logic signed [W-1:0] UNIT = W'(1 << (W - 2));
 
   localparam int SHIFT_FORWARD = W;
-  localparam int SHIFT_FUSED = 2 * W - 18;
-  localparam int SHIFT_REPLICA = 2 * W - 19;
+  localparam int SHIFT_FUSED = PRODUCT_SHIFT + 1;
+  localparam int SHIFT_REPLICA = PRODUCT_SHIFT;
   localparam int SHIFT_INVERSE = W - 1;
 
   function automatic logic signed [W-1:0] clamp(input logic signed [ACCUMULATE-1:0] value);
