@@ -72,7 +72,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=fullscale8",
+      "+test=product",
+      "+test=solver_only",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_fe",
+      "+test=registers_race"
     ]
   },
   "spec": "doc/plan.rst",

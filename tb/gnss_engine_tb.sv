@@ -1,0 +1,1778 @@
+`timescale 1ns / 1ps
+
+module gnss_engine_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID             = 12'h000;
+  localparam logic [11:0] ADDR_CTRL           = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND        = 12'h008;
+  localparam logic [11:0] ADDR_STATUS         = 12'h00C;
+  localparam logic [11:0] ADDR_IRQ_STATUS     = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_ENABLE     = 12'h014;
+  localparam logic [11:0] ADDR_TIMESTAMP      = 12'h018;
+  localparam logic [11:0] ADDR_CAPTURE_INFO   = 12'h01C;
+  localparam logic [11:0] ADDR_SEARCH_CFG     = 12'h020;
+  localparam logic [11:0] ADDR_DOPPLER_START  = 12'h024;
+  localparam logic [11:0] ADDR_DOPPLER_STEP   = 12'h028;
+  localparam logic [11:0] ADDR_PRN_LIST0      = 12'h030;
+  localparam logic [11:0] ADDR_PRN_LIST1      = 12'h034;
+  localparam logic [11:0] ADDR_PRN_LIST2      = 12'h038;
+  localparam logic [11:0] ADDR_SOLVE_CFG      = 12'h040;
+  localparam logic [11:0] ADDR_SEARCH_CYCLES  = 12'h044;
+  localparam logic [11:0] ADDR_BINS_DONE      = 12'h048;
+  localparam logic [11:0] ADDR_SOLVE_CYCLES   = 12'h04C;
+  localparam logic [11:0] ADDR_TABLE_INDEX    = 12'h080;
+  localparam logic [11:0] ADDR_TABLE_DATA_LO  = 12'h084;
+  localparam logic [11:0] ADDR_TABLE_DATA_HI  = 12'h088;
+  localparam logic [11:0] ADDR_SOLUTION_X     = 12'h0C0;
+  localparam logic [11:0] ADDR_SOLUTION_Y     = 12'h0C4;
+  localparam logic [11:0] ADDR_SOLUTION_Z     = 12'h0C8;
+  localparam logic [11:0] ADDR_CLOCK_BIAS     = 12'h0CC;
+  localparam logic [11:0] ADDR_COARSE_TIME    = 12'h0D0;
+  localparam logic [11:0] ADDR_SOLUTION_COST  = 12'h0D4;
+  localparam logic [11:0] ADDR_SOLUTION_CAND  = 12'h0D8;
+
+  localparam logic [31:0] ID_VALUE            = 32'h474E_5353;
+
+  // FIELDS
+  localparam logic [31:0] TRIGGER_ENABLE      = 32'h10;
+  localparam logic [31:0] START_SEARCH        = 32'h1;
+  localparam logic [31:0] START_SOLVE         = 32'h2;
+
+  localparam logic [31:0] CAPTURE_BUSY        = 32'h1;
+  localparam logic [31:0] SEARCH_BUSY         = 32'h2;
+  localparam logic [31:0] SOLVE_BUSY          = 32'h4;
+  localparam logic [31:0] FE_ACTIVE           = 32'h8;
+
+  localparam logic [31:0] CAPTURE_DONE        = 32'h01;
+  localparam logic [31:0] CAPTURE_ABORT       = 32'h02;
+  localparam logic [31:0] BIN_DONE            = 32'h04;
+  localparam logic [31:0] SEARCH_DONE         = 32'h08;
+  localparam logic [31:0] SOLVE_DONE          = 32'h10;
+  localparam logic [31:0] TRIGGER_ERROR       = 32'h20;
+  localparam logic [31:0] COMMAND_ERROR       = 32'h40;
+  localparam logic [31:0] ALL_EVENTS          = 32'h7F;
+
+  localparam logic [1:0]  OKAY                = 2'b00;
+  localparam logic [1:0]  SLVERR              = 2'b10;
+
+  // LIMITS
+  localparam int    SAMPLES_PER_MS        = 4096;
+  localparam int    SAMPLE_CAPACITY       = 8 * SAMPLES_PER_MS + 1024;
+  localparam int    SCRIPT_LINES          = 4096;
+  localparam logic [47:0] SCRIPT_UNUSED   = 48'hEEEE_EEEE_EEEE;
+  localparam int    BIN_CYCLES_LIMIT      = 11500;
+  localparam int    ABORT_IDLE_CYCLES     = 2048;
+  localparam int    START_GAP_FE_CYCLES   = 32;   // fe_valid stays low this long after a trigger
+  localparam real   FE_PERIOD_NS          = 61.035;
+  localparam real   FE_DRIVE_DELAY_NS     = 5.0;
+  localparam real   RESET_HOLD_NS         = 400.0;
+
+  localparam int    FE_IDLE               = 0;
+  localparam int    FE_EVERY_CYCLE        = 1;
+  localparam int    FE_ONE_IN_FOUR        = 2;
+
+  // DUT PORTS
+  logic        clk;
+  logic        rst_n;
+  logic        axi_clk;
+  logic        axi_aresetn;
+  logic [11:0] axi_awaddr;
+  logic [2:0]  axi_awprot;
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [11:0] axi_araddr;
+  logic [2:0]  axi_arprot;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic        trigger;
+  logic [31:0] timestamp;
+  logic        irq;
+  logic        fe_clk;
+  logic        fe_rst_n;
+  logic [1:0]  fe_i;
+  logic [1:0]  fe_q;
+  logic        fe_valid;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  gnss_engine dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_clk     (axi_clk),
+    .axi_aresetn (axi_aresetn),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awprot  (axi_awprot),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arprot  (axi_arprot),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .trigger     (trigger),
+    .timestamp   (timestamp),
+    .irq         (irq),
+    .fe_clk      (fe_clk),
+    .fe_rst_n    (fe_rst_n),
+    .fe_i        (fe_i),
+    .fe_q        (fe_q),
+    .fe_valid    (fe_valid),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  real         clk_period_ns = 8.6956;
+  real         drive_delay_ns = 1.0;   // inputs change this long after a rising edge
+  real         sample_delay_ns = 2.0;  // monitors look this long after a rising edge
+  int          cycle_count = 0;        // rising edges of clk so far
+  logic [31:0] timestamp_base = 32'h0;
+  logic [31:0] random_state = 32'h1;
+  int          failures = 0;
+  int          watchdog_cycles = 0;
+  bit          monitors_on = 0;
+  string       test_name = "";
+
+  int          delay_limit = 0;        // random valid and ready delays, in axi_clk cycles
+  int          axi_wait_limit = 2000;  // axi_clk cycles before a transfer counts as hung
+  int          write_address_count = 0;
+  int          read_address_count = 0;
+  int          write_issue_cycle = 0;
+  int          write_response_cycle = 0;
+  int          read_issue_cycle = 0;
+  int          read_response_cycle = 0;
+
+  int          irq_rises = 0;
+  int          irq_rise_cycle = 0;
+  bit          irq_hold_check = 0;
+  logic        irq_hold_value = 1'b0;
+
+  bit          fe_clock_enable = 1;
+  int          fe_mode = FE_IDLE;
+  bit          fe_from_file = 0;
+  int          fe_next_sample = 0;
+  int          fe_sample_limit = 0;
+  int          fe_watch_count = 0;
+  int          fe_watch_cycle = 0;
+  int          fe_phase = 0;
+  logic [31:0] fe_random_state = 32'h2545_F491;
+
+  logic [4:0]  sample_memory [SAMPLE_CAPACITY];
+  int          samples_loaded = 0;
+  logic [47:0] script_memory [SCRIPT_LINES];
+
+  // CLOCKS AND TIMER
+  // axi_clk toggles in the same step as the rising edge of clk, so that both domains see one edge.
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      clk_period_ns = text.atoreal();
+    end
+    drive_delay_ns = clk_period_ns / 8.0;
+    sample_delay_ns = clk_period_ns / 4.0;
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    timestamp = 32'h0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      cycle_count++;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      timestamp = timestamp_base + cycle_count;
+    end
+  end
+
+  initial begin
+    fe_clk = 1'b0;
+    #(3.3);
+    forever begin
+      #(FE_PERIOD_NS / 2.0);
+      fe_clk = !fe_clk && fe_clock_enable;
+    end
+  end
+
+  task automatic clk_tick();
+    @(posedge clk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic clk_ticks(input int count);
+    repeat (count) clk_tick();
+  endtask
+
+  task automatic axi_tick();
+    @(posedge axi_clk);
+    #(drive_delay_ns);
+  endtask
+
+  task automatic fe_ticks(input int count);
+    repeat (count) @(posedge fe_clk);
+    clk_tick();
+  endtask
+
+  // CHECK HELPERS
+  function automatic void fail(input string what);
+    /*verilator no_inline_task*/
+    failures++;
+    $display("BENCH FAIL: %s (cycle %0d, %0t)", what, cycle_count, $time);
+    $error("%s", what);
+  endfunction
+
+  function automatic void note(input string what);
+    /*verilator no_inline_task*/
+    $display("%s: %s (cycle %0d)", test_name, what, cycle_count);
+  endfunction
+
+  function automatic void expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected) begin
+      fail($sformatf("%s: 0x%08h, expected 0x%08h", what, got, expected));
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic int pick_delay();
+    return (delay_limit > 0) ? random_below(delay_limit + 1) : 0;
+  endfunction
+
+  // AXI4-LITE MASTER
+  // One process drives each direction, so that the handshake code exists once and a write and a read
+  // can wait in the same cycle. Every transfer starts and ends at a tick, so that outputs read there are
+  // the values that the next edge sees.
+  int          write_requests = 0;
+  int          write_completions = 0;
+  logic [11:0] write_address = 12'h0;
+  logic [31:0] write_data = 32'h0;
+  logic [3:0]  write_strobe = 4'h0;
+  logic [1:0]  write_response = 2'b00;
+  bit          write_dropped = 0;
+
+  int          read_requests = 0;
+  int          read_completions = 0;
+  logic [11:0] read_address = 12'h0;
+  logic [31:0] read_data = 32'h0;
+  logic [1:0]  read_response = 2'b00;
+  bit          read_dropped = 0;
+
+  initial begin
+    int  address_delay;
+    int  data_delay;
+    int  response_delay;
+    int  waited;
+    bit  address_done;
+    bit  data_done;
+    bit  address_fire;
+    bit  data_fire;
+    bit  response_fire;
+
+    forever begin
+      wait (write_requests != write_completions);
+      address_delay = pick_delay();
+      data_delay = pick_delay();
+      response_delay = pick_delay();
+      address_done = 0;
+      data_done = 0;
+      write_dropped = 0;
+      write_response = 2'bxx;
+      waited = 0;
+      write_issue_cycle = cycle_count;
+      axi_awaddr = write_address;
+      axi_awprot = 3'(random_word());
+      axi_wdata = write_data;
+      axi_wstrb = write_strobe;
+
+      while (!(address_done && data_done) && !write_dropped) begin
+        axi_awvalid = !address_done && waited >= address_delay;
+        axi_wvalid = !data_done && waited >= data_delay;
+        address_fire = axi_awvalid && axi_awready === 1'b1;
+        data_fire = axi_wvalid && axi_wready === 1'b1;
+        axi_tick();
+        if (!axi_aresetn) begin
+          write_dropped = 1;
+        end else begin
+          if (address_fire) begin
+            address_done = 1;
+            write_address_count++;
+          end
+          if (data_fire) begin
+            data_done = 1;
+          end
+          waited++;
+          if (waited > axi_wait_limit) begin
+            fail($sformatf("write of 0x%03h was not accepted", write_address));
+            write_dropped = 1;
+          end
+        end
+      end
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      axi_awaddr = 12'(random_word());
+      axi_wdata = random_word();
+      axi_wstrb = 4'(random_word());
+
+      waited = 0;
+      while (!write_dropped) begin
+        axi_bready = waited >= response_delay;
+        response_fire = axi_bready && axi_bvalid === 1'b1;
+        if (response_fire) begin
+          write_response = axi_bresp;
+        end
+        axi_tick();
+        if (!axi_aresetn) begin
+          write_dropped = 1;
+        end else if (response_fire) begin
+          break;
+        end else begin
+          waited++;
+          if (waited > axi_wait_limit) begin
+            fail($sformatf("write of 0x%03h got no response", write_address));
+            write_dropped = 1;
+          end
+        end
+      end
+      axi_bready = 1'b0;
+      write_response_cycle = cycle_count;
+      write_completions++;
+    end
+  end
+
+  initial begin
+    int  address_delay;
+    int  response_delay;
+    int  waited;
+    bit  address_fire;
+    bit  response_fire;
+
+    forever begin
+      wait (read_requests != read_completions);
+      address_delay = pick_delay();
+      response_delay = pick_delay();
+      read_dropped = 0;
+      read_data = 32'hxxxx_xxxx;
+      read_response = 2'bxx;
+      waited = 0;
+      read_issue_cycle = cycle_count;
+      axi_araddr = read_address;
+      axi_arprot = 3'(random_word());
+
+      while (!read_dropped) begin
+        axi_arvalid = waited >= address_delay;
+        address_fire = axi_arvalid && axi_arready === 1'b1;
+        axi_tick();
+        if (!axi_aresetn) begin
+          read_dropped = 1;
+        end else if (address_fire) begin
+          read_address_count++;
+          break;
+        end else begin
+          waited++;
+          if (waited > axi_wait_limit) begin
+            fail($sformatf("read of 0x%03h was not accepted", read_address));
+            read_dropped = 1;
+          end
+        end
+      end
+      axi_arvalid = 1'b0;
+      axi_araddr = 12'(random_word());
+
+      waited = 0;
+      while (!read_dropped) begin
+        axi_rready = waited >= response_delay;
+        response_fire = axi_rready && axi_rvalid === 1'b1;
+        if (response_fire) begin
+          read_data = axi_rdata;
+          read_response = axi_rresp;
+        end
+        axi_tick();
+        if (!axi_aresetn) begin
+          read_dropped = 1;
+        end else if (response_fire) begin
+          break;
+        end else begin
+          waited++;
+          if (waited > axi_wait_limit) begin
+            fail($sformatf("read of 0x%03h got no response", read_address));
+            read_dropped = 1;
+          end
+        end
+      end
+      axi_rready = 1'b0;
+      read_response_cycle = cycle_count;
+      read_completions++;
+    end
+  end
+
+  task automatic axi_write_raw(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                               output logic [1:0] response, output bit dropped);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_requests++;
+    wait (write_completions == write_requests);
+    response = write_response;
+    dropped = write_dropped;
+  endtask
+
+  task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                              output bit dropped);
+    read_address = address;
+    read_requests++;
+    wait (read_completions == read_requests);
+    data = read_data;
+    response = read_response;
+    dropped = read_dropped;
+  endtask
+
+  function automatic void judge_response(input string what, input logic [11:0] address, input bit dropped,
+                                        input logic [1:0] response, input logic [1:0] expected_response);
+    /*verilator no_inline_task*/
+    if (dropped) begin
+      fail($sformatf("%s of 0x%03h was dropped", what, address));
+    end else if (response !== expected_response) begin
+      fail($sformatf("%s of 0x%03h: response %b, expected %b", what, address, response, expected_response));
+    end
+  endfunction
+
+  function automatic void judge_value(input string what, input logic [11:0] address, input logic [31:0] data,
+                                     input logic [31:0] expected, input logic [31:0] mask);
+    /*verilator no_inline_task*/
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data, expected, mask));
+    end
+  endfunction
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected_response);
+    logic [1:0] response;
+    bit         dropped;
+    axi_write_raw(address, data, strobe, response, dropped);
+    judge_response("write", address, dropped, response, expected_response);
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected_response);
+    logic [1:0] response;
+    bit         dropped;
+    axi_read_raw(address, data, response, dropped);
+    judge_response("read", address, dropped, response, expected_response);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    write_expect(address, data, 4'hF, OKAY);
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    read_expect(address, data, OKAY);
+  endtask
+
+  task automatic check_register(input string what, input logic [11:0] address, input logic [31:0] expected,
+                                input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    judge_value(what, address, data, expected, mask);
+  endtask
+
+  task automatic clear_events(input logic [31:0] bits);
+    write_register(ADDR_IRQ_STATUS, bits);
+  endtask
+
+  task automatic write_entry(input int index, input logic [63:0] value);
+    write_register(ADDR_TABLE_INDEX, index);
+    write_register(ADDR_TABLE_DATA_LO, value[31:0]);
+    write_register(ADDR_TABLE_DATA_HI, value[63:32]);
+  endtask
+
+  task automatic read_entry(input int index, output logic [63:0] value);
+    write_register(ADDR_TABLE_INDEX, index);
+    read_register(ADDR_TABLE_DATA_LO, value[31:0]);
+    read_register(ADDR_TABLE_DATA_HI, value[63:32]);
+  endtask
+
+  task automatic check_entry(input string what, input int index, input logic [63:0] expected);
+    logic [63:0] value;
+    read_entry(index, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: table entry %0d is 0x%016h, expected 0x%016h", what, index, value, expected));
+    end
+  endtask
+
+  // MONITORS
+  // Outputs are judged only once power-on reset has acted, so that a netlist may start from any state.
+  initial begin
+    static logic        previous_awready = 1'b0;
+    static logic        previous_wready = 1'b0;
+    static logic        previous_arready = 1'b0;
+    static logic        previous_bvalid = 1'b0;
+    static logic        previous_bready = 1'b0;
+    static logic [1:0]  previous_bresp = 2'b00;
+    static logic        previous_rvalid = 1'b0;
+    static logic        previous_rready = 1'b0;
+    static logic [1:0]  previous_rresp = 2'b00;
+    static logic [31:0] previous_rdata = 32'h0;
+    static bit          previous_axi_reset = 1;
+    static int          axi_reset_samples = 0;
+    static int          core_reset_samples = 0;
+    static int          writes_open = 0;
+    static int          reads_open = 0;
+
+    forever begin
+      @(posedge axi_clk);
+      #(sample_delay_ns);
+      axi_reset_samples = axi_aresetn ? 0 : axi_reset_samples + 1;
+      core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
+      if (monitors_on) begin
+        if (scan_out !== 8'h00) begin
+          fail($sformatf("scan_out is 0x%02h in functional mode", scan_out));
+        end
+        if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})) begin
+          fail("an AXI ready or valid output is unknown");
+        end
+        if (axi_bvalid && $isunknown(axi_bresp)) begin
+          fail("axi_bresp is unknown while axi_bvalid is high");
+        end
+        if (axi_rvalid && $isunknown({axi_rresp, axi_rdata})) begin
+          fail("axi_rdata or axi_rresp is unknown while axi_rvalid is high");
+        end
+        if (axi_reset_samples > 1) begin
+          if ({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata} !== '0) begin
+            fail("an AXI output is not low during axi_aresetn");
+          end
+        end else if (axi_reset_samples == 0 && !previous_axi_reset) begin
+          if (previous_bvalid && !previous_bready && (!axi_bvalid || axi_bresp !== previous_bresp)) begin
+            fail("axi_bvalid or axi_bresp changed before axi_bready");
+          end
+          if (previous_rvalid && !previous_rready &&
+              (!axi_rvalid || axi_rresp !== previous_rresp || axi_rdata !== previous_rdata)) begin
+            fail("axi_rvalid, axi_rresp or axi_rdata changed before axi_rready");
+          end
+          if (previous_awready && axi_awready) begin
+            fail("axi_awready is high in two cycles in a row");
+          end
+          if (previous_arready && axi_arready) begin
+            fail("axi_arready is high in two cycles in a row");
+          end
+          if (axi_awready !== axi_wready) begin
+            fail("axi_awready and axi_wready differ");
+          end
+          if (axi_bvalid && writes_open == 0) begin
+            fail("axi_bvalid without an accepted write");
+          end
+          if (axi_rvalid && reads_open == 0) begin
+            fail("axi_rvalid without an accepted read");
+          end
+        end
+        if (core_reset_samples > 3 && (axi_awready || axi_arready)) begin
+          fail("an AXI address was accepted while rst_n is low");
+        end
+      end
+
+      // Transfers open after the next edge
+      if (axi_reset_samples > 0) begin
+        writes_open = 0;
+        reads_open = 0;
+      end else begin
+        writes_open += (axi_awvalid && axi_awready) ? 1 : 0;
+        writes_open -= (axi_bvalid && axi_bready) ? 1 : 0;
+        reads_open += (axi_arvalid && axi_arready) ? 1 : 0;
+        reads_open -= (axi_rvalid && axi_rready) ? 1 : 0;
+      end
+      previous_awready = axi_awready;
+      previous_wready = axi_wready;
+      previous_arready = axi_arready;
+      previous_bvalid = axi_bvalid;
+      previous_bready = axi_bready;
+      previous_bresp = axi_bresp;
+      previous_rvalid = axi_rvalid;
+      previous_rready = axi_rready;
+      previous_rresp = axi_rresp;
+      previous_rdata = axi_rdata;
+      previous_axi_reset = axi_reset_samples > 0;
+    end
+  end
+
+  initial begin
+    static logic        previous_irq = 1'b0;
+    static int          core_reset_samples = 0;
+    forever begin
+      @(posedge clk);
+      #(sample_delay_ns);
+      core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
+      if (monitors_on) begin
+        if ($isunknown(irq)) begin
+          fail("irq is unknown");
+        end
+        if (irq === 1'b1 && previous_irq !== 1'b1) begin
+          irq_rises++;
+          irq_rise_cycle = cycle_count;
+        end
+        if (core_reset_samples > 2 && irq !== 1'b0) begin
+          fail("irq is high while rst_n is low");
+        end
+        if (irq_hold_check && irq !== irq_hold_value) begin
+          fail($sformatf("irq changed to %b while it must hold", irq));
+        end
+      end
+      previous_irq = irq;
+    end
+  end
+
+  initial begin
+    wait (watchdog_cycles > 0);
+    wait (cycle_count >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s is not done after %0d cycles", test_name, watchdog_cycles));
+    $finish;
+  end
+
+  // FRONT-END DRIVER
+  // Samples come from the case file or from a generator. Between valid samples the data pins carry junk.
+  initial begin
+    logic [3:0] sample;
+    fe_valid = 1'b0;
+    fe_i = 2'b00;
+    fe_q = 2'b00;
+    forever begin
+      @(posedge fe_clk);
+      #(FE_DRIVE_DELAY_NS);
+      fe_phase = (fe_phase + 1) % 4;
+      fe_random_state ^= fe_random_state << 13;
+      fe_random_state ^= fe_random_state >> 17;
+      fe_random_state ^= fe_random_state << 5;
+      if (fe_mode == FE_IDLE || fe_next_sample >= fe_sample_limit ||
+          (fe_mode == FE_ONE_IN_FOUR && fe_phase != 0)) begin
+        fe_valid = 1'b0;
+        {fe_i, fe_q} = fe_random_state[7:4];
+      end else begin
+        sample = fe_from_file ? sample_memory[fe_next_sample][3:0] : fe_random_state[3:0];
+        {fe_i, fe_q} = sample;
+        fe_valid = 1'b1;
+        fe_next_sample++;
+        if (fe_next_sample == fe_watch_count) begin
+          fe_watch_cycle = cycle_count;
+        end
+      end
+    end
+  end
+
+  // RESET AND TRIGGER
+  task automatic power_on();
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    fe_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'h00;
+    trigger = 1'b0;
+    axi_awaddr = 12'h0;
+    axi_awprot = 3'h0;
+    axi_awvalid = 1'b0;
+    axi_wdata = 32'h0;
+    axi_wstrb = 4'h0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_araddr = 12'h0;
+    axi_arprot = 3'h0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+    #(RESET_HOLD_NS);
+    clk_tick();
+    fe_rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    rst_n = 1'b1;
+    clk_ticks(4);
+    monitors_on = 1;
+    check_register("ID after power-on", ADDR_ID, ID_VALUE);
+  endtask
+
+  task automatic pulse_trigger(output logic [31:0] expected_timestamp);
+    clk_tick();
+    trigger = 1'b1;
+    expected_timestamp = timestamp_base + cycle_count;
+    clk_ticks(3);
+    trigger = 1'b0;
+    clk_ticks(2);
+  endtask
+
+  task automatic wait_for_irq(input string what, input int limit, output int cycle);
+    int waited;
+    waited = 0;
+    while (irq !== 1'b1) begin
+      clk_tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no interrupt for %s within %0d cycles", what, limit));
+        cycle = -1;
+        return;
+      end
+    end
+    cycle = cycle_count;
+  endtask
+
+  task automatic wait_for_idle(input string what, input int limit);
+    logic [31:0] status;
+    int          start;
+    start = cycle_count;
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if ((status & (CAPTURE_BUSY | SEARCH_BUSY | SOLVE_BUSY)) == 0) begin
+        return;
+      end
+      if (cycle_count - start > limit) begin
+        fail($sformatf("%s still busy after %0d cycles (STATUS 0x%08h)", what, limit, status));
+        return;
+      end
+      clk_ticks(64);
+    end
+  endtask
+
+  task automatic check_irq_follows(input string what, input logic expected);
+    clk_ticks(3);
+    if (irq !== expected) begin
+      fail($sformatf("%s: irq is %b, expected %b", what, irq, expected));
+    end
+  endtask
+
+  // CASE FILES
+  task automatic load_samples(input string case_name);
+    string path;
+    path = {"tests/cases/", case_name, "/samples.hex"};
+    for (int index = 0; index < SAMPLE_CAPACITY; index++) begin
+      sample_memory[index] = 5'h10;
+    end
+    $readmemh(path, sample_memory);
+    samples_loaded = 0;
+    while (samples_loaded < SAMPLE_CAPACITY && !sample_memory[samples_loaded][4]) begin
+      samples_loaded++;
+    end
+    if (samples_loaded == 0) begin
+      fail($sformatf("%s is missing or empty", path));
+    end
+  endtask
+
+  task automatic load_script(input string path);
+    for (int line = 0; line < SCRIPT_LINES; line++) begin
+      script_memory[line] = SCRIPT_UNUSED;
+    end
+    $readmemh(path, script_memory);
+    if (script_memory[0] === SCRIPT_UNUSED) begin
+      fail($sformatf("%s is missing or empty", path));
+    end
+  endtask
+
+  task automatic run_script(input string case_name, input string part);
+    string       path;
+    logic [3:0]  operation;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    path = {"tests/cases/", case_name, "/", part, ".hex"};
+    load_script(path);
+    for (int line = 0; line < SCRIPT_LINES; line++) begin
+      operation = script_memory[line][47:44];
+      address = script_memory[line][43:32];
+      data = script_memory[line][31:0];
+      case (operation)
+        4'h1: write_register(address, data);
+        4'h2: check_register($sformatf("%s line %0d", path, line + 1), address, data);
+        4'h3: begin
+          mask = script_memory[line + 1][31:0];
+          check_register($sformatf("%s line %0d", path, line + 1), address, data, mask);
+          line++;
+        end
+        4'hF: return;
+        default: begin
+          fail($sformatf("%s line %0d: unknown operation %h", path, line + 1, operation));
+          return;
+        end
+      endcase
+    end
+    fail($sformatf("%s has no end line", path));
+  endtask
+
+  function automatic bit script_is_empty();
+    return script_memory[0][47:44] == 4'hF;
+  endfunction
+
+  // CAPTURE, SEARCH AND SOLVE
+  // The stream starts a fixed gap after the trigger, so that the start has reached the fe_clk domain
+  // and the first valid sample is sample 0 of the case.
+  task automatic run_capture(input int milliseconds, input bit from_file);
+    logic [31:0] expected_timestamp;
+    int          samples;
+    int          done_cycle;
+    samples = milliseconds * SAMPLES_PER_MS;
+    if (from_file && samples_loaded < samples) begin
+      fail($sformatf("the case holds %0d samples, the capture needs %0d", samples_loaded, samples));
+    end
+    fe_mode = FE_IDLE;
+    fe_from_file = from_file;
+    fe_next_sample = 0;
+    fe_sample_limit = from_file ? samples_loaded : SAMPLE_CAPACITY * 8;
+    fe_watch_count = samples;
+    fe_watch_cycle = 0;
+    write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT);
+    pulse_trigger(expected_timestamp);
+    check_register("STATUS in a capture", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    wait_for_irq("the end of the capture", samples * 8 + 4000, done_cycle);
+    if (fe_next_sample < samples) begin
+      fail($sformatf("the capture ended after %0d of its %0d samples", fe_next_sample, samples));
+    end else if (done_cycle - fe_watch_cycle > 400) begin
+      fail($sformatf("CAPTURE_DONE came %0d cycles after the last sample", done_cycle - fe_watch_cycle));
+    end
+    fe_mode = FE_IDLE;
+    check_register("IRQ_STATUS after a capture", ADDR_IRQ_STATUS, CAPTURE_DONE);
+    check_register("STATUS after a capture", ADDR_STATUS, FE_ACTIVE);
+    check_register("TIMESTAMP of the capture", ADDR_TIMESTAMP, expected_timestamp);
+    check_register("CAPTURE_INFO after a capture", ADDR_CAPTURE_INFO, 32'h0);
+    clear_events(CAPTURE_DONE);
+    check_register("IRQ_STATUS after its clear", ADDR_IRQ_STATUS, 32'h0);
+    check_irq_follows("after CAPTURE_DONE is cleared", 1'b0);
+    note($sformatf("capture of %0d ms done", milliseconds));
+  endtask
+
+  // Bin completions are timed at the irq port with only BIN_DONE enabled, and cleared one by one.
+  task automatic run_search(input int slots, input int bin_total, input int milliseconds, output int bin_cycles);
+    int bin_done_cycle [$];
+    int done_cycle;
+    int start_issue;
+    int start_response;
+    int interval;
+    int longest;
+    int limit;
+    int last_bin_cycle;
+    logic [31:0] cycles;
+
+    limit = 2 * (8000 + milliseconds * BIN_CYCLES_LIMIT);
+    write_register(ADDR_IRQ_ENABLE, BIN_DONE);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    start_issue = write_issue_cycle;
+    start_response = write_response_cycle;
+    check_register("STATUS in a search", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
+    for (int bin = 0; bin < slots * bin_total; bin++) begin
+      wait_for_irq($sformatf("bin %0d of the search", bin), limit, done_cycle);
+      if (done_cycle < 0) begin
+        return;
+      end
+      bin_done_cycle.push_back(done_cycle);
+      clear_events(BIN_DONE);
+      check_register("BINS_DONE in a search", ADDR_BINS_DONE, bin + 1);
+      check_irq_follows("after BIN_DONE is cleared", 1'b0);
+    end
+
+    write_register(ADDR_IRQ_ENABLE, SEARCH_DONE);
+    wait_for_irq("the end of the search", limit, done_cycle);
+    check_register("IRQ_STATUS after a search", ADDR_IRQ_STATUS, SEARCH_DONE);
+    check_register("STATUS after a search", ADDR_STATUS, FE_ACTIVE);
+    check_register("BINS_DONE after a search", ADDR_BINS_DONE, slots * bin_total);
+    // SEARCH_DONE may already be set when it is enabled, so the last BIN_DONE gives the lower bound.
+    read_register(ADDR_SEARCH_CYCLES, cycles);
+    last_bin_cycle = bin_done_cycle[slots * bin_total - 1];
+    if (int'(cycles) > done_cycle - start_issue + 2 || int'(cycles) < last_bin_cycle - start_response - 4) begin
+      fail($sformatf("SEARCH_CYCLES is %0d, the bench saw %0d to %0d", cycles, last_bin_cycle - start_response,
+                     done_cycle - start_issue));
+    end
+    clear_events(SEARCH_DONE);
+    check_irq_follows("after SEARCH_DONE is cleared", 1'b0);
+
+    longest = 0;
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int bin = 1; bin < bin_total; bin++) begin
+        interval = bin_done_cycle[slot * bin_total + bin] - bin_done_cycle[slot * bin_total + bin - 1];
+        longest = (interval > longest) ? interval : longest;
+      end
+    end
+    bin_cycles = (longest + milliseconds - 1) / milliseconds;
+    note($sformatf("search of %0d slots and %0d bins done in %0d cycles", slots, bin_total, cycles));
+  endtask
+
+  task automatic start_solve(output int start_issue, output int start_response);
+    write_register(ADDR_IRQ_ENABLE, SOLVE_DONE);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    start_issue = write_issue_cycle;
+    start_response = write_response_cycle;
+  endtask
+
+  task automatic finish_solve(input int start_issue, input int start_response, input int done_cycle);
+    logic [31:0] cycles;
+    check_register("IRQ_STATUS after a solve", ADDR_IRQ_STATUS, SOLVE_DONE);
+    check_register("STATUS after a solve", ADDR_STATUS, FE_ACTIVE);
+    read_register(ADDR_SOLVE_CYCLES, cycles);
+    if (int'(cycles) > done_cycle - start_issue + 2 || int'(cycles) < done_cycle - start_response - 4) begin
+      fail($sformatf("SOLVE_CYCLES is %0d, the bench saw %0d to %0d", cycles, done_cycle - start_response,
+                     done_cycle - start_issue));
+    end
+    clear_events(SOLVE_DONE);
+    check_irq_follows("after SOLVE_DONE is cleared", 1'b0);
+    note($sformatf("solve done in %0d cycles", cycles));
+  endtask
+
+  task automatic run_solve(input int limit);
+    int start_issue;
+    int start_response;
+    int done_cycle;
+    start_solve(start_issue, start_response);
+    wait_for_irq("the end of the solve", limit, done_cycle);
+    finish_solve(start_issue, start_response, done_cycle);
+  endtask
+
+  // One case from the reference model: capture, search and solve, each checked against its script.
+  task automatic run_case(input string case_name, output int bin_cycles);
+    logic [31:0] ctrl;
+    logic [31:0] search_cfg;
+    int          milliseconds;
+    int          slots;
+    int          bin_total;
+    bit          solve_checked;
+
+    load_samples(case_name);
+    run_script(case_name, "setup");
+    read_register(ADDR_CTRL, ctrl);
+    read_register(ADDR_SEARCH_CFG, search_cfg);
+    milliseconds = int'(ctrl[2:0]) + 1;
+    slots = int'(search_cfg[3:0]);
+    bin_total = int'(search_cfg[12:8]);
+    if (!ctrl[4]) begin
+      fail($sformatf("setup of %s leaves TRIGGER_ENABLE clear", case_name));
+    end
+    note($sformatf("case %s: %0d ms, %0d slots, %0d bins", case_name, milliseconds, slots, bin_total));
+
+    run_capture(milliseconds, 1);
+    run_search(slots, bin_total, milliseconds, bin_cycles);
+    run_script(case_name, "after_search");
+
+    load_script({"tests/cases/", case_name, "/after_solve.hex"});
+    solve_checked = !script_is_empty();
+    if (solve_checked) begin
+      run_solve(200000);
+      run_script(case_name, "after_solve");
+    end
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    int bin_cycles;
+    watchdog_cycles = 600000;
+    power_on();
+    run_case("workload", bin_cycles);
+    if (bin_cycles == 0) begin
+      fail("the workload case has fewer than two bins, so bin_cycles cannot be measured");
+    end
+    $display("FIGURE bin_cycles %0d", bin_cycles);
+    if (bin_cycles > BIN_CYCLES_LIMIT) begin
+      fail($sformatf("bin_cycles is %0d, over the limit of %0d", bin_cycles, BIN_CYCLES_LIMIT));
+    end
+  endtask
+
+  task automatic run_single_case(input string case_name, input int cycles);
+    int bin_cycles;
+    watchdog_cycles = cycles;
+    power_on();
+    run_case(case_name, bin_cycles);
+  endtask
+
+  // The held window accesses of a solve, and a solve started between the two halves of a table write.
+  task automatic run_solver_only();
+    logic [31:0] solve_cfg;
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    int          slot;
+    int          entry;
+    int          start_issue;
+    int          start_response;
+    int          done_cycle;
+
+    watchdog_cycles = 400000;
+    power_on();
+    run_script("solver_only", "setup");
+    load_script("tests/cases/solver_only/after_solve.hex");
+    if (script_is_empty()) begin
+      fail("the solver_only case checks no solution");
+    end
+    run_solve(200000);
+    run_script("solver_only", "after_solve");
+
+    read_register(ADDR_SOLVE_CFG, solve_cfg);
+    slot = 0;
+    while (slot < 11 && !solve_cfg[slot]) begin
+      slot++;
+    end
+    entry = 4 * slot;
+    read_entry(entry, old_entry);
+    new_entry = ~old_entry;
+    check_register("TABLE_INDEX after an entry read", ADDR_TABLE_INDEX, entry + 1);
+
+    // First half only, then a solve
+    write_register(ADDR_TABLE_INDEX, entry);
+    write_register(ADDR_TABLE_DATA_LO, new_entry[31:0]);
+    check_entry("after the first half of a write", entry, old_entry);
+    write_register(ADDR_TABLE_INDEX, entry);
+    axi_wait_limit = 200000;
+    start_solve(start_issue, start_response);
+    read_register(ADDR_STATUS, status);
+    if (!status[2]) begin
+      fail("the solve ended before the held table write could be issued");
+    end
+    fork
+      wait_for_irq("the end of a solve with a held write", 200000, done_cycle);
+      write_register(ADDR_TABLE_DATA_HI, new_entry[63:32]);
+    join
+    if (write_response_cycle < done_cycle - 2) begin
+      fail($sformatf("a table write in a solve was answered at cycle %0d, before the solve ended at %0d",
+                     write_response_cycle, done_cycle));
+    end
+    finish_solve(start_issue, start_response, done_cycle);
+    run_script("solver_only", "after_solve");
+    check_register("TABLE_INDEX after the held write", ADDR_TABLE_INDEX, entry + 1);
+    check_entry("after the second half of a write", entry, new_entry);
+
+    // Held read
+    write_entry(entry, old_entry);
+    write_register(ADDR_TABLE_INDEX, entry);
+    start_solve(start_issue, start_response);
+    read_register(ADDR_STATUS, status);
+    if (!status[2]) begin
+      fail("the solve ended before the held table read could be issued");
+    end
+    fork
+      wait_for_irq("the end of a solve with a held read", 200000, done_cycle);
+      read_register(ADDR_TABLE_DATA_LO, data);
+    join
+    if (read_response_cycle < done_cycle - 2) begin
+      fail($sformatf("a table read in a solve was answered at cycle %0d, before the solve ended at %0d",
+                     read_response_cycle, done_cycle));
+    end
+    expect_equal("low half of a held table read", data, old_entry[31:0]);
+    check_register("high half of a held table read", ADDR_TABLE_DATA_HI, old_entry[63:32]);
+    axi_wait_limit = 2000;
+    finish_solve(start_issue, start_response, done_cycle);
+    run_script("solver_only", "after_solve");
+  endtask
+
+  task automatic check_reset_values(input string when, input logic [31:0] status);
+    check_register({"ID ", when}, ADDR_ID, ID_VALUE);
+    check_register({"CTRL ", when}, ADDR_CTRL, 32'h0);
+    check_register({"COMMAND ", when}, ADDR_COMMAND, 32'h0);
+    check_register({"STATUS ", when}, ADDR_STATUS, status);
+    check_register({"IRQ_STATUS ", when}, ADDR_IRQ_STATUS, 32'h0);
+    check_register({"IRQ_ENABLE ", when}, ADDR_IRQ_ENABLE, 32'h0);
+    check_register({"TIMESTAMP ", when}, ADDR_TIMESTAMP, 32'h0);
+    check_register({"CAPTURE_INFO ", when}, ADDR_CAPTURE_INFO, 32'h0);
+    check_register({"SEARCH_CFG ", when}, ADDR_SEARCH_CFG, 32'h0000_0101);
+    check_register({"DOPPLER_START ", when}, ADDR_DOPPLER_START, 32'h0);
+    check_register({"DOPPLER_STEP ", when}, ADDR_DOPPLER_STEP, 32'h0);
+    check_register({"PRN_LIST0 ", when}, ADDR_PRN_LIST0, 32'h0);
+    check_register({"PRN_LIST1 ", when}, ADDR_PRN_LIST1, 32'h0);
+    check_register({"PRN_LIST2 ", when}, ADDR_PRN_LIST2, 32'h0);
+    check_register({"SOLVE_CFG ", when}, ADDR_SOLVE_CFG, 32'h0100_0000);
+    check_register({"SEARCH_CYCLES ", when}, ADDR_SEARCH_CYCLES, 32'h0);
+    check_register({"BINS_DONE ", when}, ADDR_BINS_DONE, 32'h0);
+    check_register({"SOLVE_CYCLES ", when}, ADDR_SOLVE_CYCLES, 32'h0);
+    check_register({"SOLUTION_X ", when}, ADDR_SOLUTION_X, 32'h0);
+    check_register({"SOLUTION_Y ", when}, ADDR_SOLUTION_Y, 32'h0);
+    check_register({"SOLUTION_Z ", when}, ADDR_SOLUTION_Z, 32'h0);
+    check_register({"CLOCK_BIAS ", when}, ADDR_CLOCK_BIAS, 32'h0);
+    check_register({"COARSE_TIME ", when}, ADDR_COARSE_TIME, 32'h0);
+    check_register({"SOLUTION_COST ", when}, ADDR_SOLUTION_COST, 32'h0);
+    check_register({"SOLUTION_CANDIDATE ", when}, ADDR_SOLUTION_CAND, 32'h0);
+    check_register({"TABLE_INDEX ", when}, ADDR_TABLE_INDEX, 32'h0);
+    check_register({"TABLE_DATA_HI ", when}, ADDR_TABLE_DATA_HI, 32'h0);
+    check_register({"TABLE_INDEX after a TABLE_DATA_HI read ", when}, ADDR_TABLE_INDEX, 32'h1);
+    check_irq_follows({"irq ", when}, 1'b0);
+  endtask
+
+  // rst_n alone: first in a capture with a read open, then in a search with a write open.
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    logic [31:0] expected_timestamp;
+    int          accepted;
+
+    watchdog_cycles = 200000;
+    delay_limit = 2;
+    power_on();
+    write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
+    write_register(ADDR_COMMAND, START_SEARCH | START_SOLVE);
+    check_irq_follows("after COMMAND_ERROR", 1'b1);
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_SOLVE_CFG, 32'h0203_0007);
+
+    // Reset in a capture
+    fe_mode = FE_IDLE;
+    fe_from_file = 0;
+    fe_next_sample = 0;
+    fe_sample_limit = SAMPLE_CAPACITY * 8;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    clk_ticks(3000);
+    check_register("STATUS before the core reset", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    accepted = read_address_count;
+    fork
+      begin
+        axi_read_raw(ADDR_SOLVE_CFG, data, response, dropped);
+      end
+      begin
+        wait (read_address_count != accepted);
+        rst_n = 1'b0;
+      end
+    join
+    if (dropped || response !== SLVERR || data !== 32'h0) begin
+      fail($sformatf("a read open at rst_n ended with response %b and data 0x%08h, expected SLVERR and 0",
+                     response, data));
+    end
+    fork
+      begin
+        #(RESET_HOLD_NS);
+        axi_tick();
+        rst_n = 1'b1;
+      end
+      begin
+        clk_ticks(20);
+        read_register(ADDR_ID, data);
+        expect_equal("ID read issued while rst_n is low", data, ID_VALUE);
+      end
+    join
+    check_reset_values("after rst_n in a capture", FE_ACTIVE);
+
+    // Reset in a search
+    write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    clk_ticks(2000);
+    check_register("STATUS before the core reset", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
+    accepted = write_address_count;
+    fork
+      begin
+        axi_write_raw(ADDR_SOLVE_CFG, 32'h0405_0003, 4'hF, response, dropped);
+      end
+      begin
+        wait (write_address_count != accepted);
+        rst_n = 1'b0;
+      end
+    join
+    if (dropped || response !== SLVERR) begin
+      fail($sformatf("a write open at rst_n ended with response %b, expected SLVERR", response));
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    rst_n = 1'b1;
+    delay_limit = 0;
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    delay_limit = 2;
+    check_register("CTRL written in the first cycle after rst_n", ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_CTRL, 32'h0);
+    check_reset_values("after rst_n in a search", FE_ACTIVE);
+
+    // Normal capture again
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    run_capture(1, 0);
+  endtask
+
+  // axi_aresetn alone, in a search: a write and a read are cut off, the engine and irq carry on.
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    logic [31:0] index;
+    int          accepted;
+
+    watchdog_cycles = 200000;
+    delay_limit = 2;
+    power_on();
+    old_entry = {random_word(), random_word()};
+    new_entry = {random_word(), random_word()};
+    write_entry(50, old_entry);
+    write_register(ADDR_IRQ_ENABLE, COMMAND_ERROR | SEARCH_DONE);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    check_irq_follows("after COMMAND_ERROR in a search", 1'b1);
+    check_register("STATUS in a search", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
+    write_register(ADDR_TABLE_INDEX, 50);
+    write_register(ADDR_TABLE_DATA_LO, new_entry[31:0]);
+    irq_hold_value = 1'b1;
+    irq_hold_check = 1;
+
+    // Write cut off
+    accepted = write_address_count;
+    fork
+      begin
+        axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
+      end
+      begin
+        wait (write_address_count != accepted);
+        axi_aresetn = 1'b0;
+      end
+    join
+    if (!dropped) begin
+      fail("a write cut off by axi_aresetn still got a response");
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    delay_limit = 0;
+    read_register(ADDR_TABLE_INDEX, index);
+    if (index == 50) begin
+      check_entry("a write cut off before the register bank", 50, old_entry);
+    end else if (index == 51) begin
+      check_entry("a write cut off after the register bank", 50, new_entry);
+    end else begin
+      fail($sformatf("TABLE_INDEX is %0d after a cut-off write, expected 50 or 51", index));
+    end
+
+    // Read cut off
+    delay_limit = 0;
+    accepted = read_address_count;
+    fork
+      begin
+        axi_read_raw(ADDR_ID, data, response, dropped);
+      end
+      begin
+        wait (read_address_count != accepted);
+        axi_aresetn = 1'b0;
+      end
+    join
+    if (!dropped) begin
+      fail("a read cut off by axi_aresetn still got a response");
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    check_register("ID read in the first cycle after axi_aresetn", ADDR_ID, ID_VALUE);
+    delay_limit = 2;
+    check_register("IRQ_ENABLE after axi_aresetn", ADDR_IRQ_ENABLE, COMMAND_ERROR | SEARCH_DONE);
+    check_register("STATUS after axi_aresetn", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
+
+    wait_for_idle("the search across axi_aresetn", 60000);
+    irq_hold_check = 0;
+    check_register("IRQ_STATUS after the search", ADDR_IRQ_STATUS, COMMAND_ERROR | SEARCH_DONE | BIN_DONE);
+    check_register("BINS_DONE after the search", ADDR_BINS_DONE, 1);
+    check_irq_follows("before the clear", 1'b1);
+    clear_events(ALL_EVENTS);
+    check_irq_follows("after the clear", 1'b0);
+  endtask
+
+  // fe_rst_n alone, a trigger in it, a capture right after it, and a stopped fe_clk.
+  task automatic run_reset_fe();
+    logic [31:0] expected_timestamp;
+    logic [31:0] refused_timestamp;
+    logic [31:0] status;
+    int          stop_cycle;
+    int          done_cycle;
+    int          waited;
+
+    watchdog_cycles = 200000;
+    delay_limit = 1;
+    power_on();
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT);
+
+    // Normal sample rate, then fe_rst_n in the capture
+    fe_mode = FE_IDLE;
+    fe_from_file = 0;
+    fe_next_sample = 0;
+    fe_sample_limit = SAMPLE_CAPACITY * 8;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_ONE_IN_FOUR;
+    clk_ticks(3600);
+    if (irq !== 1'b0) begin
+      fail("the capture ended at the normal sample rate");
+    end
+    check_register("STATUS at the normal sample rate", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    fe_mode = FE_EVERY_CYCLE;
+    clk_ticks(500);
+    fe_rst_n = 1'b0;
+    stop_cycle = cycle_count;
+    wait_for_irq("the abort at fe_rst_n", 100, done_cycle);
+    check_register("IRQ_STATUS after fe_rst_n", ADDR_IRQ_STATUS, CAPTURE_ABORT);
+    check_register("CAPTURE_INFO after fe_rst_n", ADDR_CAPTURE_INFO, 32'h1);
+    check_register("STATUS in fe_rst_n", ADDR_STATUS, 32'h0);
+    clear_events(CAPTURE_ABORT);
+
+    // Trigger refused in fe_rst_n
+    write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
+    pulse_trigger(refused_timestamp);
+    clk_ticks(300);
+    check_register("IRQ_STATUS after a trigger in fe_rst_n", ADDR_IRQ_STATUS, TRIGGER_ERROR);
+    check_register("STATUS after a trigger in fe_rst_n", ADDR_STATUS, 32'h0);
+    check_register("TIMESTAMP after a refused trigger", ADDR_TIMESTAMP, expected_timestamp);
+    check_register("CAPTURE_INFO after a refused trigger", ADDR_CAPTURE_INFO, 32'h1);
+    clear_events(TRIGGER_ERROR);
+    write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT);
+
+    // Capture in the first cycles after fe_rst_n, samples valid from the first fe_clk edge
+    fe_next_sample = 0;
+    fe_mode = FE_EVERY_CYCLE;
+    @(posedge fe_clk);
+    #(FE_DRIVE_DELAY_NS / 2.0);
+    fe_rst_n = 1'b1;
+    clk_tick();
+    waited = 0;
+    do begin
+      read_register(ADDR_STATUS, status);
+      waited++;
+    end while (!status[3] && waited < 50);
+    if (!status[3]) begin
+      fail("FE_ACTIVE stays clear after fe_rst_n");
+    end
+    run_capture(1, 0);
+
+    // fe_clk stopped in a capture
+    fe_next_sample = 0;
+    fe_mode = FE_IDLE;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    clk_ticks(1500);
+    fe_clock_enable = 0;
+    stop_cycle = cycle_count;
+    wait_for_irq("the abort with fe_clk stopped", 4 * ABORT_IDLE_CYCLES, done_cycle);
+    if (done_cycle - stop_cycle < ABORT_IDLE_CYCLES - 160 || done_cycle - stop_cycle > ABORT_IDLE_CYCLES + 24) begin
+      fail($sformatf("the abort came %0d cycles after fe_clk stopped, expected about %0d", done_cycle - stop_cycle,
+                     ABORT_IDLE_CYCLES));
+    end
+    check_register("IRQ_STATUS with fe_clk stopped", ADDR_IRQ_STATUS, CAPTURE_ABORT);
+    check_register("CAPTURE_INFO with fe_clk stopped", ADDR_CAPTURE_INFO, 32'h2);
+    check_register("STATUS with fe_clk stopped", ADDR_STATUS, FE_ACTIVE);
+    check_register("TIMESTAMP with fe_clk stopped", ADDR_TIMESTAMP, expected_timestamp);
+    clear_events(CAPTURE_ABORT);
+
+    // The engine takes a trigger again once fe_clk runs
+    fe_clock_enable = 1;
+    fe_mode = FE_IDLE;
+    fe_ticks(8);
+    fe_next_sample = 0;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    clk_ticks(2500);
+    check_register("STATUS in a capture after fe_clk stopped", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    check_register("CAPTURE_INFO in a capture after fe_clk stopped", ADDR_CAPTURE_INFO, 32'h0);
+    fe_rst_n = 1'b0;
+    wait_for_irq("the second abort at fe_rst_n", 100, done_cycle);
+    check_register("IRQ_STATUS after the second fe_rst_n", ADDR_IRQ_STATUS, CAPTURE_ABORT);
+    check_register("CAPTURE_INFO after the second fe_rst_n", ADDR_CAPTURE_INFO, 32'h1);
+    check_register("TIMESTAMP after the second fe_rst_n", ADDR_TIMESTAMP, expected_timestamp);
+    clear_events(CAPTURE_ABORT);
+    #(RESET_HOLD_NS);
+    fe_rst_n = 1'b1;
+    fe_mode = FE_IDLE;
+  endtask
+
+  function automatic logic [31:0] search_cfg_stored(input logic [31:0] written);
+    logic [3:0] slots;
+    logic [4:0] bin_total;
+    slots = written[3:0];
+    bin_total = written[12:8];
+    slots = (slots == 0) ? 4'd1 : (slots > 12) ? 4'd12 : slots;
+    bin_total = (bin_total == 0) ? 5'd1 : bin_total;
+    return {19'h0, bin_total, 4'h0, slots};
+  endfunction
+
+  function automatic logic [31:0] solve_cfg_stored(input logic [31:0] written);
+    logic [2:0] candidates;
+    logic [7:0] iterations;
+    candidates = (written[18:16] == 3'd7) ? 3'd6 : written[18:16];
+    iterations = (written[31:24] == 8'd0) ? 8'd1 : written[31:24];
+    return {iterations, 5'h0, candidates, 4'h0, written[11:0]};
+  endfunction
+
+  // A W1C clear of TRIGGER_ERROR swept across the event, one clk cycle at a time.
+  task automatic sweep_clear_against_event();
+    logic [31:0] status;
+    int          rises;
+    int          set_count;
+    int          cleared_count;
+    bit          seen_set;
+
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    fe_rst_n = 1'b0;
+    clk_ticks(20);
+    check_register("STATUS in fe_rst_n", ADDR_STATUS, 32'h0);
+    write_register(ADDR_IRQ_ENABLE, TRIGGER_ERROR);
+    delay_limit = 0;
+    set_count = 0;
+    cleared_count = 0;
+    seen_set = 0;
+    for (int offset = 0; offset < 40; offset++) begin
+      clear_events(ALL_EVENTS);
+      check_register("IRQ_STATUS before a sweep step", ADDR_IRQ_STATUS, 32'h0);
+      clk_ticks(4);
+      axi_tick();
+      rises = irq_rises;
+      fork
+        clear_events(TRIGGER_ERROR);
+        begin
+          clk_ticks(offset);
+          trigger = 1'b1;
+          clk_ticks(3);
+          trigger = 1'b0;
+        end
+      join
+      clk_ticks(12);
+      read_register(ADDR_IRQ_STATUS, status);
+      if (irq_rises == rises) begin
+        fail($sformatf("TRIGGER_ERROR at offset %0d never reached irq", offset));
+      end
+      if (status[5]) begin
+        set_count++;
+        seen_set = 1;
+      end else begin
+        cleared_count++;
+        if (seen_set) begin
+          fail($sformatf("TRIGGER_ERROR at offset %0d was cleared by an earlier write", offset));
+        end
+      end
+    end
+    if (set_count == 0 || cleared_count == 0) begin
+      fail($sformatf("the sweep did not cross the clear (%0d kept, %0d cleared)", set_count, cleared_count));
+    end
+    note($sformatf("clear sweep: %0d offsets cleared, %0d kept", cleared_count, set_count));
+    clear_events(ALL_EVENTS);
+    #(RESET_HOLD_NS);
+    fe_rst_n = 1'b1;
+    clk_ticks(20);
+    delay_limit = 3;
+  endtask
+
+  task automatic run_registers_race();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected_timestamp;
+    logic [31:0] other_timestamp;
+    logic [31:0] bins_done;
+    logic [31:0] status;
+    logic [63:0] entry_value [4];
+    logic [63:0] predicted;
+    logic [11:0] unmapped [10];
+    int          done_cycle;
+
+    watchdog_cycles = 300000;
+    delay_limit = 3;
+    power_on();
+    check_reset_values("after power-on", FE_ACTIVE);
+
+    // Read and write of every field
+    for (int round = 0; round < 6; round++) begin
+      value = (round == 0) ? 32'hFFFF_FFFF : (round == 1) ? 32'h0 : random_word();
+      write_register(ADDR_CTRL, value);
+      check_register("CTRL", ADDR_CTRL, value & 32'h17);
+      write_register(ADDR_IRQ_ENABLE, value);
+      check_register("IRQ_ENABLE", ADDR_IRQ_ENABLE, value & ALL_EVENTS);
+      write_register(ADDR_SEARCH_CFG, value);
+      check_register("SEARCH_CFG", ADDR_SEARCH_CFG, search_cfg_stored(value));
+      write_register(ADDR_DOPPLER_START, value);
+      check_register("DOPPLER_START", ADDR_DOPPLER_START, value);
+      write_register(ADDR_DOPPLER_STEP, ~value);
+      check_register("DOPPLER_STEP", ADDR_DOPPLER_STEP, ~value);
+      write_register(ADDR_PRN_LIST0, value);
+      write_register(ADDR_PRN_LIST1, ~value);
+      write_register(ADDR_PRN_LIST2, {value[15:0], value[31:16]});
+      check_register("PRN_LIST0", ADDR_PRN_LIST0, value & 32'h1F1F_1F1F);
+      check_register("PRN_LIST1", ADDR_PRN_LIST1, ~value & 32'h1F1F_1F1F);
+      check_register("PRN_LIST2", ADDR_PRN_LIST2, {value[15:0], value[31:16]} & 32'h1F1F_1F1F);
+      write_register(ADDR_SOLVE_CFG, value);
+      check_register("SOLVE_CFG", ADDR_SOLVE_CFG, solve_cfg_stored(value));
+      write_register(ADDR_TABLE_INDEX, value);
+      check_register("TABLE_INDEX", ADDR_TABLE_INDEX, value & 32'h3F);
+    end
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Clamping at the edges
+    for (int slots = 0; slots < 16; slots++) begin
+      write_register(ADDR_SEARCH_CFG, slots);
+      check_register("SEARCH_CFG clamp", ADDR_SEARCH_CFG, search_cfg_stored(slots));
+    end
+    for (int candidates = 0; candidates < 8; candidates++) begin
+      write_register(ADDR_SOLVE_CFG, candidates << 16);
+      check_register("SOLVE_CFG clamp", ADDR_SOLVE_CFG, solve_cfg_stored(candidates << 16));
+    end
+
+    // Read-only registers ignore writes
+    write_register(ADDR_ID, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_register(ADDR_TIMESTAMP, 32'hFFFF_FFFF);
+    write_register(ADDR_CAPTURE_INFO, 32'hFFFF_FFFF);
+    write_register(ADDR_SEARCH_CYCLES, 32'hFFFF_FFFF);
+    write_register(ADDR_BINS_DONE, 32'hFFFF_FFFF);
+    write_register(ADDR_SOLVE_CYCLES, 32'hFFFF_FFFF);
+    write_register(ADDR_SOLUTION_X, 32'hFFFF_FFFF);
+    write_register(ADDR_SOLUTION_COST, 32'hFFFF_FFFF);
+    write_register(ADDR_SOLUTION_CAND, 32'hFFFF_FFFF);
+    check_register("ID after a write", ADDR_ID, ID_VALUE);
+    check_register("STATUS after a write", ADDR_STATUS, FE_ACTIVE);
+    check_register("TIMESTAMP after a write", ADDR_TIMESTAMP, 32'h0);
+    check_register("CAPTURE_INFO after a write", ADDR_CAPTURE_INFO, 32'h0);
+    check_register("SEARCH_CYCLES after a write", ADDR_SEARCH_CYCLES, 32'h0);
+    check_register("BINS_DONE after a write", ADDR_BINS_DONE, 32'h0);
+    check_register("SOLVE_CYCLES after a write", ADDR_SOLVE_CYCLES, 32'h0);
+    check_register("SOLUTION_X after a write", ADDR_SOLUTION_X, 32'h0);
+    check_register("SOLUTION_COST after a write", ADDR_SOLUTION_COST, 32'h0);
+    check_register("SOLUTION_CANDIDATE after a write", ADDR_SOLUTION_CAND, 32'h0);
+    check_register("COMMAND reads 0", ADDR_COMMAND, 32'h0);
+
+    // Low address bits and byte strobes
+    check_register("ID at byte offset 1", 12'h001, ID_VALUE);
+    check_register("ID at byte offset 3", 12'h003, ID_VALUE);
+    write_register(12'h026, 32'hAABB_CCDD);
+    check_register("DOPPLER_START written at byte offset 2", ADDR_DOPPLER_START, 32'hAABB_CCDD);
+    write_expect(ADDR_DOPPLER_START, 32'h1122_3344, 4'b0101, OKAY);
+    check_register("DOPPLER_START after strobes 0101", ADDR_DOPPLER_START, 32'hAA22_CC44);
+    write_expect(ADDR_DOPPLER_START, 32'h5566_7788, 4'b1000, OKAY);
+    check_register("DOPPLER_START after strobes 1000", ADDR_DOPPLER_START, 32'h5522_CC44);
+    write_expect(ADDR_DOPPLER_START, 32'h0, 4'b0000, OKAY);
+    check_register("DOPPLER_START after strobes 0000", ADDR_DOPPLER_START, 32'h5522_CC44);
+    write_register(ADDR_SOLVE_CFG, 32'h0503_0A5A);
+    write_expect(ADDR_SOLVE_CFG, 32'h0007_FFFF, 4'b0100, OKAY);
+    check_register("SOLVE_CFG clamp through one byte", ADDR_SOLVE_CFG, 32'h0506_0A5A);
+    write_register(ADDR_SEARCH_CFG, 32'h0000_0305);
+    write_expect(ADDR_SEARCH_CFG, 32'h0000_0000, 4'b0001, OKAY);
+    check_register("SEARCH_CFG clamp through one byte", ADDR_SEARCH_CFG, 32'h0000_0301);
+
+    // Unmapped addresses
+    unmapped = '{12'h02C, 12'h03C, 12'h050, 12'h07C, 12'h08C, 12'h0BC, 12'h0DC, 12'h0E0, 12'h400, 12'hFFC};
+    foreach (unmapped[index]) begin
+      write_expect(unmapped[index], 32'hFFFF_FFFF, 4'hF, SLVERR);
+      read_expect(unmapped[index], data, SLVERR);
+      expect_equal($sformatf("read of unmapped 0x%03h", unmapped[index]), data, 32'h0);
+    end
+    check_register("DOPPLER_START after unmapped writes", ADDR_DOPPLER_START, 32'h5522_CC44);
+    check_register("SEARCH_CFG after unmapped writes", ADDR_SEARCH_CFG, 32'h0000_0301);
+    check_register("IRQ_STATUS after unmapped writes", ADDR_IRQ_STATUS, 32'h0);
+
+    // A write and a read waiting in the same cycle
+    delay_limit = 0;
+    for (int round = 0; round < 4; round++) begin
+      value = random_word();
+      fork
+        write_register(ADDR_DOPPLER_STEP, value);
+        read_register(ADDR_DOPPLER_STEP, data);
+      join
+      expect_equal("read waiting beside a write of the same register", data, value);
+    end
+
+    // Back-to-back writes and window accesses
+    for (int index = 0; index < 4; index++) begin
+      entry_value[index] = {random_word(), random_word()};
+    end
+    write_register(ADDR_DOPPLER_START, 32'h1357_9BDF);
+    write_register(ADDR_DOPPLER_STEP, 32'h2468_ACE0);
+    write_register(ADDR_PRN_LIST0, 32'h0102_0304);
+    write_register(ADDR_PRN_LIST1, 32'h0506_0708);
+    write_register(ADDR_TABLE_INDEX, 48);
+    for (int index = 0; index < 4; index++) begin
+      write_register(ADDR_TABLE_DATA_LO, entry_value[index][31:0]);
+      write_register(ADDR_TABLE_DATA_HI, entry_value[index][63:32]);
+    end
+    check_register("TABLE_INDEX after four back-to-back entries", ADDR_TABLE_INDEX, 52);
+    check_register("DOPPLER_START back to back", ADDR_DOPPLER_START, 32'h1357_9BDF);
+    check_register("DOPPLER_STEP back to back", ADDR_DOPPLER_STEP, 32'h2468_ACE0);
+    check_register("PRN_LIST0 back to back", ADDR_PRN_LIST0, 32'h0102_0304);
+    check_register("PRN_LIST1 back to back", ADDR_PRN_LIST1, 32'h0506_0708);
+    write_register(ADDR_TABLE_INDEX, 48);
+    for (int index = 0; index < 4; index++) begin
+      check_register("table low half back to back", ADDR_TABLE_DATA_LO, entry_value[index][31:0]);
+      check_register("table high half back to back", ADDR_TABLE_DATA_HI, entry_value[index][63:32]);
+    end
+    check_register("TABLE_INDEX after four back-to-back reads", ADDR_TABLE_INDEX, 52);
+    write_register(ADDR_TABLE_INDEX, 63);
+    write_register(ADDR_TABLE_DATA_LO, 32'h0);
+    write_register(ADDR_TABLE_DATA_HI, 32'h0);
+    check_register("TABLE_INDEX wraps after a write", ADDR_TABLE_INDEX, 0);
+    write_register(ADDR_TABLE_INDEX, 63);
+    read_register(ADDR_TABLE_DATA_HI, data);
+    check_register("TABLE_INDEX wraps after a read", ADDR_TABLE_INDEX, 0);
+    check_entry("entry 63", 63, 64'h0);
+    delay_limit = 3;
+
+    // Commands that are refused, and a trigger while TRIGGER_ENABLE is clear
+    write_register(ADDR_CTRL, 32'h0);
+    write_register(ADDR_COMMAND, START_SEARCH | START_SOLVE);
+    check_register("IRQ_STATUS after both starts", ADDR_IRQ_STATUS, COMMAND_ERROR);
+    check_register("STATUS after both starts", ADDR_STATUS, FE_ACTIVE);
+    write_expect(ADDR_IRQ_STATUS, COMMAND_ERROR, 4'b0000, OKAY);
+    check_register("IRQ_STATUS after a clear without strobes", ADDR_IRQ_STATUS, COMMAND_ERROR);
+    write_register(ADDR_IRQ_ENABLE, SEARCH_DONE);
+    check_irq_follows("with COMMAND_ERROR masked", 1'b0);
+    write_register(ADDR_IRQ_ENABLE, COMMAND_ERROR);
+    check_irq_follows("with COMMAND_ERROR enabled", 1'b1);
+    clear_events(32'hFFFF_FFFF);
+    check_register("IRQ_STATUS after a full clear", ADDR_IRQ_STATUS, 32'h0);
+    check_irq_follows("after a full clear", 1'b0);
+    write_expect(ADDR_COMMAND, START_SEARCH, 4'b0000, OKAY);
+    write_register(ADDR_COMMAND, 32'h0);
+    check_register("STATUS after commands without a start", ADDR_STATUS, FE_ACTIVE);
+    check_register("IRQ_STATUS after commands without a start", ADDR_IRQ_STATUS, 32'h0);
+    pulse_trigger(other_timestamp);
+    clk_ticks(100);
+    check_register("IRQ_STATUS after a disabled trigger", ADDR_IRQ_STATUS, 32'h0);
+    check_register("STATUS after a disabled trigger", ADDR_STATUS, FE_ACTIVE);
+    check_register("TIMESTAMP after a disabled trigger", ADDR_TIMESTAMP, 32'h0);
+
+    // Busy in a capture
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    fe_mode = FE_IDLE;
+    fe_from_file = 0;
+    fe_next_sample = 0;
+    fe_sample_limit = SAMPLE_CAPACITY * 8;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    check_register("STATUS in a capture", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    pulse_trigger(other_timestamp);
+    check_register("IRQ_STATUS after refusals in a capture", ADDR_IRQ_STATUS, COMMAND_ERROR | TRIGGER_ERROR);
+    check_register("STATUS after refusals in a capture", ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    wait_for_idle("the capture", 60000);
+    fe_mode = FE_IDLE;
+    check_register("IRQ_STATUS after the capture", ADDR_IRQ_STATUS, CAPTURE_DONE | COMMAND_ERROR | TRIGGER_ERROR);
+    check_register("TIMESTAMP after refusals", ADDR_TIMESTAMP, expected_timestamp);
+    check_register("CAPTURE_INFO after refusals", ADDR_CAPTURE_INFO, 32'h0);
+    clear_events(ALL_EVENTS);
+
+    // Busy in a search, with status reads and window accesses throughout
+    predicted = {random_word(), random_word()};
+    write_entry(1, predicted);
+    write_register(ADDR_SEARCH_CFG, 32'h0000_0101);
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    check_register("STATUS in a search", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    pulse_trigger(other_timestamp);
+    check_register("IRQ_STATUS after refusals in a search", ADDR_IRQ_STATUS, COMMAND_ERROR | TRIGGER_ERROR);
+    bins_done = 0;
+    do begin
+      read_register(ADDR_BINS_DONE, data);
+      if (data < bins_done || data > 1) begin
+        fail($sformatf("BINS_DONE reads %0d after %0d in a one-bin search", data, bins_done));
+      end
+      bins_done = data;
+      read_register(ADDR_IRQ_STATUS, data);
+      read_register(ADDR_CAPTURE_INFO, data);
+      read_register(ADDR_TIMESTAMP, data);
+      read_register(ADDR_SEARCH_CYCLES, data);
+      read_register(ADDR_SOLVE_CYCLES, data);
+      write_register(ADDR_TABLE_INDEX, 48);
+      check_register("table low half in a search", ADDR_TABLE_DATA_LO, entry_value[0][31:0]);
+      check_register("table high half in a search", ADDR_TABLE_DATA_HI, entry_value[0][63:32]);
+      read_register(ADDR_STATUS, status);
+    end while (status[1] && cycle_count < watchdog_cycles);
+    check_register("IRQ_STATUS after the search", ADDR_IRQ_STATUS,
+                   BIN_DONE | SEARCH_DONE | COMMAND_ERROR | TRIGGER_ERROR);
+    check_register("BINS_DONE after the search", ADDR_BINS_DONE, 1);
+    check_register("TIMESTAMP after a search", ADDR_TIMESTAMP, expected_timestamp);
+    write_register(ADDR_TABLE_INDEX, 1);
+    check_register("PREDICTED kept by the search", ADDR_TABLE_DATA_LO, predicted[31:0]);
+    clear_events(ALL_EVENTS);
+
+    // Busy in a solve
+    for (int index = 0; index < 8; index++) begin
+      write_entry(index, {random_word(), random_word()});
+    end
+    write_register(ADDR_SOLVE_CFG, 32'h0402_0003);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    read_register(ADDR_STATUS, status);
+    if (status !== (SOLVE_BUSY | FE_ACTIVE)) begin
+      fail($sformatf("STATUS reads 0x%08h right after START_SOLVE, so no command could meet the solve", status));
+    end
+    write_register(ADDR_COMMAND, START_SEARCH);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    pulse_trigger(other_timestamp);
+    wait_for_idle("the solve", 200000);
+    check_register("IRQ_STATUS after refusals in a solve", ADDR_IRQ_STATUS,
+                   SOLVE_DONE | COMMAND_ERROR | TRIGGER_ERROR);
+    check_register("TIMESTAMP after a solve", ADDR_TIMESTAMP, expected_timestamp);
+    clear_events(ALL_EVENTS);
+
+    sweep_clear_against_event();
+    check_register("IRQ_STATUS at the end", ADDR_IRQ_STATUS, 32'h0);
+    check_irq_follows("at the end", 1'b0);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    fe_rst_n = 1'b0;
+    trigger = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'h00;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    timestamp_base = random_word();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+
+    case (test_name)
+      "workload":        run_workload();
+      "fullscale8":      run_single_case("fullscale8", 600000);
+      "product":         run_single_case("product", 200000);
+      "solver_only":     run_solver_only();
+      "reset_core":      run_reset_core();
+      "reset_axi":       run_reset_axi();
+      "reset_fe":        run_reset_fe();
+      "registers_race":  run_registers_race();
+      default: begin
+        fail($sformatf("unknown run '%s'", test_name));
+      end
+    endcase
+
+    clk_ticks(20);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
