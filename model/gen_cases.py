@@ -311,7 +311,7 @@ def case_solver_only(fw):
     config = model.Config(
         capture_ms=1, sat_count=1, bin_count=1,
         prns=(1,) * 12,
-        sat_mask=sum(1 << slot for slot in used), candidate_log2=3, iterations=6, fft_width=fw,
+        sat_mask=sum(1 << slot for slot in used), candidate_log2=3, iterations=12, fft_width=fw,
     )
     random = Random(0x5EED_0004)
     rows = geometry(random, model.SLOTS)
