@@ -79,7 +79,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_fe",
-      "+test=registers_race"
+      "+test=registers_race",
+      "+test=registers_race +seed=2",
+      "+test=prn_sweep"
     ]
   },
   "spec": "doc/plan.rst",

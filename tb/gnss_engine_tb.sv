@@ -160,16 +160,19 @@ module gnss_engine_tb;
   string       test_name = "";
 
   int          delay_limit = 0;        // random valid and ready delays, in axi_clk cycles
+  int          write_ready_hold = 0;   // bready waits this long in the next write, if set
+  int          read_ready_hold = 0;    // rready waits this long in the next read, if set
   int          axi_wait_limit = 2000;  // axi_clk cycles before a transfer counts as hung
   int          write_address_count = 0;
   int          read_address_count = 0;
   int          write_issue_cycle = 0;
   int          write_response_cycle = 0;
-  int          read_issue_cycle = 0;
   int          read_response_cycle = 0;
 
+  realtime     search_start_time = 0;
+  realtime     search_end_time = 0;
+
   int          irq_rises = 0;
-  int          irq_rise_cycle = 0;
   bit          irq_hold_check = 0;
   logic        irq_hold_value = 1'b0;
 
@@ -186,6 +189,12 @@ module gnss_engine_tb;
   logic [4:0]  sample_memory [SAMPLE_CAPACITY];
   int          samples_loaded = 0;
   logic [47:0] script_memory [SCRIPT_LINES];
+
+  logic [63:0]   reference_table [64];
+  logic [31:0]   reference_solution [7];
+
+  logic [1022:0] synthetic_code [12];
+  int            synthetic_delay [12];
 
   // CLOCKS AND TIMER
   // axi_clk toggles in the same step as the rising edge of clk, so that both domains see one edge.
@@ -240,14 +249,12 @@ module gnss_engine_tb;
 
   // CHECK HELPERS
   function automatic void fail(input string what);
-    /*verilator no_inline_task*/
     failures++;
     $display("BENCH FAIL: %s (cycle %0d, %0t)", what, cycle_count, $time);
     $error("%s", what);
   endfunction
 
   function automatic void note(input string what);
-    /*verilator no_inline_task*/
     $display("%s: %s (cycle %0d)", test_name, what, cycle_count);
   endfunction
 
@@ -281,12 +288,20 @@ module gnss_engine_tb;
   logic [11:0] write_address = 12'h0;
   logic [31:0] write_data = 32'h0;
   logic [3:0]  write_strobe = 4'h0;
+  bit          write_judged = 0;           // the agent checks the response
+  logic [1:0]  write_expected_response = 2'b00;
   logic [1:0]  write_response = 2'b00;
   bit          write_dropped = 0;
 
   int          read_requests = 0;
   int          read_completions = 0;
   logic [11:0] read_address = 12'h0;
+  bit          read_judged = 0;            // the agent checks the response
+  bit          read_value_judged = 0;      // and the data under a mask
+  logic [1:0]  read_expected_response = 2'b00;
+  logic [31:0] read_expected_data = 32'h0;
+  logic [31:0] read_mask = 32'h0;
+  string       read_purpose = "";
   logic [31:0] read_data = 32'h0;
   logic [1:0]  read_response = 2'b00;
   bit          read_dropped = 0;
@@ -306,7 +321,8 @@ module gnss_engine_tb;
       wait (write_requests != write_completions);
       address_delay = pick_delay();
       data_delay = pick_delay();
-      response_delay = pick_delay();
+      response_delay = (write_ready_hold > 0) ? write_ready_hold : pick_delay();
+      write_ready_hold = 0;
       address_done = 0;
       data_done = 0;
       write_dropped = 0;
@@ -369,6 +385,9 @@ module gnss_engine_tb;
       end
       axi_bready = 1'b0;
       write_response_cycle = cycle_count;
+      if (write_judged) begin
+        judge_response("write", write_address, write_dropped, write_response, write_expected_response);
+      end
       write_completions++;
     end
   end
@@ -383,12 +402,12 @@ module gnss_engine_tb;
     forever begin
       wait (read_requests != read_completions);
       address_delay = pick_delay();
-      response_delay = pick_delay();
+      response_delay = (read_ready_hold > 0) ? read_ready_hold : pick_delay();
+      read_ready_hold = 0;
       read_dropped = 0;
       read_data = 32'hxxxx_xxxx;
       read_response = 2'bxx;
       waited = 0;
-      read_issue_cycle = cycle_count;
       axi_araddr = read_address;
       axi_arprot = 3'(random_word());
 
@@ -435,6 +454,12 @@ module gnss_engine_tb;
       end
       axi_rready = 1'b0;
       read_response_cycle = cycle_count;
+      if (read_judged) begin
+        judge_response("read", read_address, read_dropped, read_response, read_expected_response);
+      end
+      if (read_value_judged && !read_dropped) begin
+        judge_value(read_purpose, read_address, read_data, read_expected_data, read_mask);
+      end
       read_completions++;
     end
   end
@@ -444,6 +469,7 @@ module gnss_engine_tb;
     write_address = address;
     write_data = data;
     write_strobe = strobe;
+    write_judged = 0;
     write_requests++;
     wait (write_completions == write_requests);
     response = write_response;
@@ -453,6 +479,8 @@ module gnss_engine_tb;
   task automatic axi_read_raw(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
                               output bit dropped);
     read_address = address;
+    read_judged = 0;
+    read_value_judged = 0;
     read_requests++;
     wait (read_completions == read_requests);
     data = read_data;
@@ -462,7 +490,6 @@ module gnss_engine_tb;
 
   function automatic void judge_response(input string what, input logic [11:0] address, input bit dropped,
                                         input logic [1:0] response, input logic [1:0] expected_response);
-    /*verilator no_inline_task*/
     if (dropped) begin
       fail($sformatf("%s of 0x%03h was dropped", what, address));
     end else if (response !== expected_response) begin
@@ -472,7 +499,6 @@ module gnss_engine_tb;
 
   function automatic void judge_value(input string what, input logic [11:0] address, input logic [31:0] data,
                                      input logic [31:0] expected, input logic [31:0] mask);
-    /*verilator no_inline_task*/
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, data, expected, mask));
     end
@@ -480,17 +506,23 @@ module gnss_engine_tb;
 
   task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                               input logic [1:0] expected_response);
-    logic [1:0] response;
-    bit         dropped;
-    axi_write_raw(address, data, strobe, response, dropped);
-    judge_response("write", address, dropped, response, expected_response);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_judged = 1;
+    write_expected_response = expected_response;
+    write_requests++;
+    wait (write_completions == write_requests);
   endtask
 
   task automatic read_expect(input logic [11:0] address, output logic [31:0] data, input logic [1:0] expected_response);
-    logic [1:0] response;
-    bit         dropped;
-    axi_read_raw(address, data, response, dropped);
-    judge_response("read", address, dropped, response, expected_response);
+    read_address = address;
+    read_judged = 1;
+    read_value_judged = 0;
+    read_expected_response = expected_response;
+    read_requests++;
+    wait (read_completions == read_requests);
+    data = read_data;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -503,9 +535,15 @@ module gnss_engine_tb;
 
   task automatic check_register(input string what, input logic [11:0] address, input logic [31:0] expected,
                                 input logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    read_register(address, data);
-    judge_value(what, address, data, expected, mask);
+    read_address = address;
+    read_judged = 1;
+    read_value_judged = 1;
+    read_expected_response = OKAY;
+    read_expected_data = expected;
+    read_mask = mask;
+    read_purpose = what;
+    read_requests++;
+    wait (read_completions == read_requests);
   endtask
 
   task automatic clear_events(input logic [31:0] bits);
@@ -639,7 +677,6 @@ module gnss_engine_tb;
         end
         if (irq === 1'b1 && previous_irq !== 1'b1) begin
           irq_rises++;
-          irq_rise_cycle = cycle_count;
         end
         if (core_reset_samples > 2 && irq !== 1'b0) begin
           fail("irq is high while rst_n is low");
@@ -882,6 +919,7 @@ module gnss_engine_tb;
     limit = 2 * (8000 + milliseconds * BIN_CYCLES_LIMIT);
     write_register(ADDR_IRQ_ENABLE, BIN_DONE);
     write_register(ADDR_COMMAND, START_SEARCH);
+    search_start_time = $realtime;
     start_issue = write_issue_cycle;
     start_response = write_response_cycle;
     check_register("STATUS in a search", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
@@ -898,6 +936,7 @@ module gnss_engine_tb;
 
     write_register(ADDR_IRQ_ENABLE, SEARCH_DONE);
     wait_for_irq("the end of the search", limit, done_cycle);
+    search_end_time = $realtime;
     check_register("IRQ_STATUS after a search", ADDR_IRQ_STATUS, SEARCH_DONE);
     check_register("STATUS after a search", ADDR_STATUS, FE_ACTIVE);
     check_register("BINS_DONE after a search", ADDR_BINS_DONE, slots * bin_total);
@@ -982,6 +1021,254 @@ module gnss_engine_tb;
     if (solve_checked) begin
       run_solve(200000);
       run_script(case_name, "after_solve");
+      check_solution($sformatf("the bench's own solve of the %s case", case_name));
+    end
+  endtask
+
+  // SOLVER REFERENCE
+  // The solve of the plan, worked out by the bench over reference_table, for crafted tables that no case
+  // covers. Results go to reference_solution in register order.
+  function automatic longint wrap_32(input longint value);
+    return longint'(int'(value));
+  endfunction
+
+  function automatic void reference_solve(input logic [11:0] mask, input int candidate_log2, input int iterations);
+    longint geometry [12][5];
+    longint tau [12];
+    longint predicted [12];
+    longint residual [12];
+    longint norm [5];
+    longint reciprocal [5];
+    longint unknown [5];
+    longint best_unknown [5];
+    longint best_cost;
+    longint cost;
+    longint peak;
+    longint left;
+    longint right;
+    longint numerator;
+    longint denominator;
+    longint delta;
+    longint offset;
+    longint gradient;
+    longint step;
+    logic [63:0] entry;
+    int     best_candidate;
+    int     count;
+
+    count = 0;
+    for (int slot = 0; slot < 12; slot++) begin
+      if (mask[slot]) begin
+        entry = reference_table[4 * slot];
+        geometry[count][0] = -longint'($signed(entry[15:0]));
+        geometry[count][1] = -longint'($signed(entry[31:16]));
+        geometry[count][2] = -longint'($signed(entry[47:32]));
+        geometry[count][3] = 16384;
+        geometry[count][4] = longint'($signed(entry[63:48]));
+        peak = longint'(reference_table[4 * slot + 2][31:0]);
+        left = longint'(reference_table[4 * slot + 2][63:32]);
+        right = longint'(reference_table[4 * slot + 3][31:0]);
+        denominator = peak - ((left < right) ? left : right);
+        numerator = right - left;
+        if (denominator == 0 || peak < left || peak < right) begin
+          delta = 0;
+        end else if (numerator < 0) begin
+          delta = -(((-numerator) <<< 15) / denominator);
+        end else begin
+          delta = (numerator <<< 15) / denominator;
+        end
+        tau[count] = (longint'(reference_table[4 * slot + 1][41:32]) <<< 14) + (delta >>> 2);
+        predicted[count] = longint'($signed(reference_table[4 * slot + 1][31:0]));
+        count++;
+      end
+    end
+
+    for (int column = 0; column < 5; column++) begin
+      norm[column] = 0;
+      for (int row = 0; row < count; row++) begin
+        norm[column] += geometry[row][column] * geometry[row][column];
+      end
+      norm[column] = norm[column] & 64'hFFFF_FFFF;
+      reciprocal[column] = (norm[column] == 0) ? 0 : (longint'(1) <<< 59) / norm[column];
+      reciprocal[column] = (reciprocal[column] > 64'sh7FFF_FFFF) ? 64'sh7FFF_FFFF : reciprocal[column];
+    end
+
+    best_cost = 0;
+    best_candidate = 0;
+    for (int candidate = 0; candidate < (1 << candidate_log2); candidate++) begin
+      offset = longint'(candidate) <<< (24 - candidate_log2);
+      for (int row = 0; row < count; row++) begin
+        residual[row] = tau[row] - predicted[row] - offset;
+        residual[row] = wrap_32(longint'($signed(residual[row][23:0])) + offset);
+      end
+      for (int column = 0; column < 5; column++) begin
+        unknown[column] = 0;
+      end
+      for (int sweep = 0; sweep < iterations; sweep++) begin
+        for (int column = 0; column < 5; column++) begin
+          gradient = 0;
+          for (int row = 0; row < count; row++) begin
+            gradient += geometry[row][column] * residual[row];
+          end
+          gradient = gradient >>> 14;
+          gradient = (gradient > 64'sh7FFF_FFFF) ? 64'sh7FFF_FFFF : gradient;
+          gradient = (gradient < -64'sh8000_0000) ? -64'sh8000_0000 : gradient;
+          step = wrap_32((gradient * reciprocal[column]) >>> 31);
+          unknown[column] = wrap_32(unknown[column] + step);
+          for (int row = 0; row < count; row++) begin
+            residual[row] = wrap_32(residual[row] - ((geometry[row][column] * step) >>> 14));
+          end
+        end
+      end
+      cost = 0;
+      for (int row = 0; row < count; row++) begin
+        cost += (residual[row] >>> 8) * (residual[row] >>> 8);
+      end
+      if (candidate == 0 || cost < best_cost) begin
+        best_cost = cost;
+        best_candidate = candidate;
+        best_unknown = unknown;
+      end
+    end
+
+    for (int column = 0; column < 5; column++) begin
+      reference_solution[column] = best_unknown[column][31:0];
+    end
+    reference_solution[5] = best_cost[47:16];
+    reference_solution[6] = best_candidate;
+  endfunction
+
+  // Reads the slots of SOLVE_CFG back through the window, works the solve out and checks the result.
+  task automatic check_solution(input string what);
+    logic [31:0] solve_cfg;
+    read_register(ADDR_SOLVE_CFG, solve_cfg);
+    for (int slot = 0; slot < 12; slot++) begin
+      if (solve_cfg[slot]) begin
+        for (int part = 0; part < 4; part++) begin
+          read_entry(4 * slot + part, reference_table[4 * slot + part]);
+        end
+      end
+    end
+    reference_solve(solve_cfg[11:0], int'(solve_cfg[18:16]), int'(solve_cfg[31:24]));
+    for (int index = 0; index < 7; index++) begin
+      check_register($sformatf("%s, solution word %0d", what, index), ADDR_SOLUTION_X + 12'(4 * index),
+                     reference_solution[index]);
+    end
+  endtask
+
+  function automatic logic [15:0] random_component();
+    return 16'(random_below(32769) - 16384);
+  endfunction
+
+  function automatic logic [63:0] random_geometry();
+    return {random_component(), random_component(), random_component(), random_component()};
+  endfunction
+
+  // Fit and geometry corners: a zero denominator, a peak under a neighbour, a negative and a zero
+  // numerator, full-scale sums, a zero column (no LOS_Z) and a column of norm 1 (RATE), so that the
+  // reciprocal clamps and the steps run away into saturation.
+  task automatic run_solver_corners();
+    logic [31:0] sums [6][3];
+    logic [63:0] geometry;
+    sums = '{'{32'd1000000, 32'd400000, 32'd700000}, '{32'd5000, 32'd5000, 32'd5000},
+             '{32'd100, 32'd50, 32'd200}, '{32'd90000, 32'd80000, 32'd10},
+             '{32'd777, 32'd333, 32'd333}, '{32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFE}};
+    for (int slot = 0; slot < 6; slot++) begin
+      geometry = random_geometry();
+      geometry[47:32] = 16'h0;
+      geometry[63:48] = (slot == 0) ? 16'd1 : 16'd0;
+      write_entry(4 * slot, geometry);
+      write_entry(4 * slot + 1, {22'(random_word()), 10'(random_word()), random_word()});
+      write_entry(4 * slot + 2, {sums[slot][1], sums[slot][0]});
+      write_entry(4 * slot + 3, {random_word(), sums[slot][2]});
+    end
+    write_register(ADDR_SOLVE_CFG, 32'h0302_003F);
+    run_solve(200000);
+    check_solution("solve of the fit and geometry corners");
+
+    write_register(ADDR_SOLVE_CFG, 32'h0001_0000);
+    run_solve(200000);
+    check_solution("solve with an empty SAT_MASK");
+
+    write_register(ADDR_SOLVE_CFG, 32'hFF00_0003);
+    run_solve(400000);
+    check_solution("solve of 255 sweeps");
+  endtask
+
+  // SYNTHETIC CAPTURE
+  // G2 phase selector taps of PRN 1 to 32, from the code phase assignment table of the GPS interface
+  // specification. The bench makes its own codes so that the replica is checked against a second source.
+  localparam int G2_TAP_FIRST [32]  = '{2, 3, 4, 5, 1, 2, 1, 2, 3, 2, 3, 5, 6, 7, 8, 9,
+                                        1, 2, 3, 4, 5, 6, 1, 4, 5, 6, 7, 8, 1, 2, 3, 4};
+  localparam int G2_TAP_SECOND [32] = '{6, 7, 8, 9, 9, 10, 8, 9, 10, 3, 4, 6, 7, 8, 9, 10,
+                                        4, 5, 6, 7, 8, 9, 3, 6, 7, 8, 9, 10, 6, 7, 8, 9};
+
+  localparam logic [9:0] CA_CODE_START [4] = '{10'o1440, 10'o1620, 10'o1710, 10'o1744};
+
+  function automatic logic [1022:0] ca_code(input int prn);
+    logic [10:1]   g1;
+    logic [10:1]   g2;
+    logic [1022:0] code;
+    g1 = '1;
+    g2 = '1;
+    for (int chip = 0; chip < 1023; chip++) begin
+      code[chip] = g1[10] ^ g2[G2_TAP_FIRST[prn - 1]] ^ g2[G2_TAP_SECOND[prn - 1]];
+      g1 = {g1[9:1], g1[3] ^ g1[10]};
+      g2 = {g2[9:1], g2[2] ^ g2[3] ^ g2[6] ^ g2[8] ^ g2[9] ^ g2[10]};
+    end
+    return code;
+  endfunction
+
+  // One millisecond with every listed PRN at its own delay in points, on I only. The sum of the codes
+  // is quantized to the 2-bit sample, and Q carries noise.
+  task automatic synthesize_capture(input int count);
+    int          total;
+    int          offset;
+    logic [1:0]  i_sample;
+    logic [31:0] noise;
+    for (int sample = 0; sample < SAMPLES_PER_MS; sample++) begin
+      total = 0;
+      for (int slot = 0; slot < count; slot++) begin
+        offset = (sample - 4 * synthetic_delay[slot] + SAMPLES_PER_MS) % SAMPLES_PER_MS;
+        total += synthetic_code[slot][(offset * 1023) >> 12] ? -1 : 1;
+      end
+      noise = random_word();
+      i_sample[1] = (total < 0) || (total == 0 && noise[31]);
+      i_sample[0] = (total >= 2) || (total <= -2);
+      sample_memory[sample] = {1'b0, i_sample, noise[1:0]};
+    end
+    sample_memory[SAMPLES_PER_MS] = 5'h10;
+    samples_loaded = SAMPLES_PER_MS;
+  endtask
+
+  // Fields that every search result must meet, whatever the signal.
+  task automatic check_slot_result(input int slot, input int bin_total, input logic [31:0] predicted,
+                                   input int code_index);
+    logic [63:0] entry [1:3];
+    for (int part = 1; part <= 3; part++) begin
+      read_entry(4 * slot + part, entry[part]);
+    end
+    if (entry[1][31:0] !== predicted) begin
+      fail($sformatf("slot %0d: PREDICTED is 0x%08h after the search, the host wrote 0x%08h", slot, entry[1][31:0],
+                     predicted));
+    end
+    if (entry[1][52:48] >= bin_total) begin
+      fail($sformatf("slot %0d: BEST_BIN %0d of %0d bins", slot, entry[1][52:48], bin_total));
+    end
+    if (entry[2][31:0] < entry[2][63:32] || entry[2][31:0] < entry[3][31:0] || entry[2][31:0] < entry[3][63:32]) begin
+      fail($sformatf("slot %0d: PEAK %0d is below LEFT %0d, RIGHT %0d or NOISE %0d", slot, entry[2][31:0],
+                     entry[2][63:32], entry[3][31:0], entry[3][63:32]));
+    end
+    if (code_index >= 0) begin
+      if (entry[1][41:32] != code_index) begin
+        fail($sformatf("slot %0d: CODE_INDEX %0d, the signal is at %0d", slot, entry[1][41:32], code_index));
+      end
+      if (entry[1][52:48] != 0) begin
+        fail($sformatf("slot %0d: BEST_BIN %0d in a one-bin search", slot, entry[1][52:48]));
+      end
+      if (64'(entry[2][31:0]) < 64'(entry[3][63:32]) * 8) begin
+        fail($sformatf("slot %0d: PEAK %0d is under eight times NOISE %0d", slot, entry[2][31:0], entry[3][63:32]));
+      end
     end
   endtask
 
@@ -995,6 +1282,8 @@ module gnss_engine_tb;
       fail("the workload case has fewer than two bins, so bin_cycles cannot be measured");
     end
     $display("FIGURE bin_cycles %0d", bin_cycles);
+    $display("FIGURE search_start_ns %0d", longint'(search_start_time));
+    $display("FIGURE search_end_ns %0d", longint'(search_end_time));
     if (bin_cycles > BIN_CYCLES_LIMIT) begin
       fail($sformatf("bin_cycles is %0d, over the limit of %0d", bin_cycles, BIN_CYCLES_LIMIT));
     end
@@ -1029,6 +1318,7 @@ module gnss_engine_tb;
     end
     run_solve(200000);
     run_script("solver_only", "after_solve");
+    check_solution("the bench's own solve of the solver_only case");
 
     read_register(ADDR_SOLVE_CFG, solve_cfg);
     slot = 0;
@@ -1085,6 +1375,8 @@ module gnss_engine_tb;
     axi_wait_limit = 2000;
     finish_solve(start_issue, start_response, done_cycle);
     run_script("solver_only", "after_solve");
+
+    run_solver_corners();
   endtask
 
   task automatic check_reset_values(input string when, input logic [31:0] status);
@@ -1119,7 +1411,8 @@ module gnss_engine_tb;
     check_irq_follows({"irq ", when}, 1'b0);
   endtask
 
-  // rst_n alone: first in a capture with a read open, then in a search with a write open.
+  // rst_n alone: in a capture with a read open, in a search with a write open, and with a read answered
+  // but not yet taken.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1202,6 +1495,47 @@ module gnss_engine_tb;
     write_register(ADDR_CTRL, 32'h0);
     check_reset_values("after rst_n in a search", FE_ACTIVE);
 
+    // Read answered but not yet taken: the response must stand through the reset
+    write_register(ADDR_DOPPLER_STEP, 32'h1234_5678);
+    read_ready_hold = 30;
+    fork
+      begin
+        axi_read_raw(ADDR_DOPPLER_STEP, data, response, dropped);
+      end
+      begin
+        wait (axi_rvalid === 1'b1);
+        clk_tick();
+        rst_n = 1'b0;
+      end
+    join
+    if (dropped || response !== OKAY || data !== 32'h1234_5678) begin
+      fail($sformatf("a read answered before rst_n ended with response %b and data 0x%08h", response, data));
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    rst_n = 1'b1;
+    check_register("DOPPLER_STEP after rst_n", ADDR_DOPPLER_STEP, 32'h0);
+
+    // Write answered but not yet taken
+    write_ready_hold = 30;
+    fork
+      begin
+        axi_write_raw(ADDR_DOPPLER_STEP, 32'h0BAD_F00D, 4'hF, response, dropped);
+      end
+      begin
+        wait (axi_bvalid === 1'b1);
+        clk_tick();
+        rst_n = 1'b0;
+      end
+    join
+    if (dropped || response !== OKAY) begin
+      fail($sformatf("a write answered before rst_n ended with response %b", response));
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    rst_n = 1'b1;
+    check_register("DOPPLER_STEP after rst_n", ADDR_DOPPLER_STEP, 32'h0);
+
     // Normal capture again
     write_register(ADDR_CTRL, TRIGGER_ENABLE);
     run_capture(1, 0);
@@ -1279,6 +1613,47 @@ module gnss_engine_tb;
     axi_tick();
     axi_aresetn = 1'b1;
     check_register("ID read in the first cycle after axi_aresetn", ADDR_ID, ID_VALUE);
+
+    // Read answered but not yet taken
+    read_ready_hold = 30;
+    fork
+      begin
+        axi_read_raw(ADDR_ID, data, response, dropped);
+      end
+      begin
+        wait (axi_rvalid === 1'b1);
+        clk_tick();
+        axi_aresetn = 1'b0;
+      end
+    join
+    if (!dropped) begin
+      fail("a read answered before axi_aresetn was still taken after it");
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    check_register("ID after the second axi_aresetn", ADDR_ID, ID_VALUE);
+
+    // Write answered but not yet taken: it has taken effect once
+    write_register(ADDR_TABLE_INDEX, 52);
+    write_ready_hold = 30;
+    fork
+      begin
+        axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
+      end
+      begin
+        wait (axi_bvalid === 1'b1);
+        clk_tick();
+        axi_aresetn = 1'b0;
+      end
+    join
+    if (!dropped) begin
+      fail("a write answered before axi_aresetn was still taken after it");
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    check_register("TABLE_INDEX after a write answered before axi_aresetn", ADDR_TABLE_INDEX, 53);
     delay_limit = 2;
     check_register("IRQ_ENABLE after axi_aresetn", ADDR_IRQ_ENABLE, COMMAND_ERROR | SEARCH_DONE);
     check_register("STATUS after axi_aresetn", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
@@ -1591,6 +1966,18 @@ module gnss_engine_tb;
       join
       expect_equal("read waiting beside a write of the same register", data, value);
     end
+    for (int round = 0; round < 4; round++) begin
+      value = random_word();
+      fork
+        begin
+          write_register(ADDR_DOPPLER_STEP, value);
+          write_register(ADDR_DOPPLER_STEP, ~value);
+        end
+        read_register(ADDR_DOPPLER_STEP, data);
+      join
+      expect_equal("read waiting beside a write, with a second write behind it", data, value);
+      check_register("DOPPLER_STEP after the second write", ADDR_DOPPLER_STEP, ~value);
+    end
 
     // Back-to-back writes and window accesses
     for (int index = 0; index < 4; index++) begin
@@ -1733,6 +2120,65 @@ module gnss_engine_tb;
     check_irq_follows("at the end", 1'b0);
   endtask
 
+  // All 32 PRNs, twelve slots at a time, each present in a capture that the bench builds, then a solve
+  // over twelve slots and 64 candidates.
+  task automatic run_prn_sweep();
+    logic [31:0] predicted [12];
+    logic [31:0] prn_list [3];
+    logic [9:0]  first_chips;
+    int          first_prn;
+    int          count;
+    int          base;
+    int          bin_cycles;
+
+    watchdog_cycles = 1000000;
+    power_on();
+    for (int prn = 1; prn <= 4; prn++) begin
+      synthetic_code[0] = ca_code(prn);
+      for (int chip = 0; chip < 10; chip++) begin
+        first_chips[9 - chip] = synthetic_code[0][chip];
+      end
+      if (first_chips !== CA_CODE_START[prn - 1]) begin
+        fail($sformatf("the bench's own C/A code of PRN %0d starts with octal %o, not %o", prn, first_chips,
+                       CA_CODE_START[prn - 1]));
+      end
+    end
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_DOPPLER_START, 32'h0);
+    write_register(ADDR_DOPPLER_STEP, random_word());
+    first_prn = 1;
+    while (first_prn <= 32) begin
+      count = (33 - first_prn < 12) ? 33 - first_prn : 12;
+      base = random_below(1024);
+      prn_list = '{32'h0, 32'h0, 32'h0};
+      for (int slot = 0; slot < count; slot++) begin
+        synthetic_code[slot] = ca_code(first_prn + slot);
+        synthetic_delay[slot] = (base + 85 * slot + random_below(24)) % 1024;
+        prn_list[slot / 4][8 * (slot % 4) +: 8] = 8'(first_prn + slot - 1);
+        predicted[slot] = random_word();
+        write_entry(4 * slot, random_geometry());
+        write_entry(4 * slot + 1, {random_word(), predicted[slot]});
+      end
+      write_register(ADDR_PRN_LIST0, prn_list[0]);
+      write_register(ADDR_PRN_LIST1, prn_list[1]);
+      write_register(ADDR_PRN_LIST2, prn_list[2]);
+      write_register(ADDR_SEARCH_CFG, 32'h0100 | count);
+      synthesize_capture(count);
+      run_capture(1, 1);
+      run_search(count, 1, 1, bin_cycles);
+      for (int slot = 0; slot < count; slot++) begin
+        check_slot_result(slot, 1, predicted[slot], synthetic_delay[slot]);
+      end
+      note($sformatf("PRN %0d to %0d found at their delays", first_prn, first_prn + count - 1));
+      first_prn += count;
+    end
+
+    write_register(ADDR_SOLVE_CFG, 32'h0207_0FFF);
+    check_register("SOLVE_CFG with CANDIDATE_LOG2 written as 7", ADDR_SOLVE_CFG, 32'h0206_0FFF);
+    run_solve(400000);
+    check_solution("solve of twelve searched slots and 64 candidates");
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1763,6 +2209,7 @@ module gnss_engine_tb;
       "reset_axi":       run_reset_axi();
       "reset_fe":        run_reset_fe();
       "registers_race":  run_registers_race();
+      "prn_sweep":       run_prn_sweep();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
       end
