@@ -11,17 +11,19 @@ SIM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               tb/cells/sg13g2_slgcp_1.sv
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(p.split("=",1)[1].split()[0] for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ":") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-sim: $(addprefix $(BUILD_DIR)/sim/,$(addsuffix .log,$(BENCH_RUNS)))
-	@echo "simulator runs passed: $(BENCH_RUNS)"
-
-$(BUILD_DIR)/sim/%.log: $(RTL_FILES) $(BENCH_FILES) design.json
+# One simulation for each entry of the bench's plusargs, named like sign-off's runs.
+sim: $(RTL_FILES) $(BENCH_FILES) design.json
 	@mkdir -p $(BUILD_DIR)/sim
-	$(SIM) --top gnss_engine_tb +define+FUNCTIONAL -Itb --timescale 1ns/1ps \
-	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) +test=$* > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
-	@tail -1 $@.tmp | grep -qx "BENCH PASS" || (tail -20 $@.tmp; echo "run $* did not end with BENCH PASS"; exit 1)
-	@mv $@.tmp $@
+	@for entry in $(BENCH_PLUSARGS); do \
+	  arguments=$$(echo $$entry | tr ':' ' '); \
+	  name=$$(echo $$entry | tr -d '+' | tr ':' ','); \
+	  $(SIM) --top gnss_engine_tb +define+FUNCTIONAL -Itb --timescale 1ns/1ps \
+	    $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$arguments > $(BUILD_DIR)/sim/$$name.log 2>&1; \
+	  if tail -1 $(BUILD_DIR)/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS $$name"; \
+	  else tail -20 $(BUILD_DIR)/sim/$$name.log; echo "FAIL $$name"; exit 1; fi; \
+	done
 
 # Warnings in the kit's SRAM models are not ours and are passed over; any in the RTL fails.
 lint:
