@@ -16,10 +16,17 @@ foreach memory $memories {
   lappend slow_libs $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
 }
 
+# The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach memory $memories {
+  lappend fast_libs $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
+}
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # Wire values fitted to the kit's extraction rules, from the kit's own flow platform.
 set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # FLOORPLAN
 # The die is a 1.6:1 box less a south-west notch of 40% of its width and 45% of its height, and die_width is
@@ -86,6 +93,25 @@ set scan_chains 8
 set scan_stitch [expr {![info exists ::env(SCAN_STITCH)] || $::env(SCAN_STITCH)}]
 set lockup_latch sg13g2_dllrq_1
 
+# CLOCK TREE
+set tree_cluster 8                        ;# the libraries' fanout limit
+set macro_tap_least 0.75                  ;# SRAM clock pins ahead of the register leaves, slow corner
+set macro_tap_most 1.0
+set macro_group_buffer sg13g2_buf_16
+set macro_tap_buffer sg13g2_buf_8
+set balance_buffer sg13g2_buf_4
+set setup_margin 0.05
+set hold_margin 0.1
+
+# ROUTING
+# Capacity held back per layer in global routing. Metal2 carries most pin access, so it gives up most. The
+# overflow sits on Metal2 at the mouths of the SRAM channels, above all west of u_fft_ram0 where the FFT leg's
+# buses turn north, and 0.4 on Metal2 left a track over there.
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
 # STAGE DATABASES
 proc stage_file {number name {suffix odb}} {
   return $::stage_dir/${number}_${name}.$suffix
@@ -96,6 +122,22 @@ proc load_stage {number name} {
     read_liberty $lib
   }
   read_db [stage_file $number $name]
+  read_sdc $::func_sdc
+  source $::wire_rc_script
+  set_thread_count $::threads
+}
+
+# From the clock tree on, every stage is timed at the slow and the fast corner, with the tree propagated.
+proc load_corners {number name {tree_built 1}} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_db [stage_file $number $name]
+  set ::clock_tree_built $tree_built
   read_sdc $::func_sdc
   source $::wire_rc_script
   set_thread_count $::threads

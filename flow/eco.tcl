@@ -1,0 +1,77 @@
+source flow/settings.tcl
+load_corners 8 route
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Each net's pins with their places, to find the nets that the repair touches.
+proc pin_places {} {
+  set places {}
+  foreach net [$::block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+
+proc report_state {title report} {
+  puts $report "== $title"
+  with_output_to_variable text {report_worst_slack -max -digits 3}
+  puts $report $text
+  with_output_to_variable text {report_tns -digits 3}
+  puts $report $text
+  with_output_to_variable text {report_worst_slack -min -digits 3}
+  puts $report $text
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  puts $report $text
+}
+
+# EXTRACTED TIMING
+proc extract {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef [stage_file 9 $name spef]
+  read_spef [stage_file 9 $name spef]
+}
+
+extract routed
+set report [open [stage_file 9 eco_timing txt] w]
+report_state "routed, extracted" $report
+
+# REPAIR
+# The repair runs on extracted wires. Cells it adds or moves are legalized, the wires of every net whose pins
+# changed are taken out, and those nets are routed again around the rest.
+set before [pin_places]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+set changed 0
+dict for {name pins} [pin_places] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+puts "ECO: $changed nets to route again"
+global_route -end_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+global_connect
+detailed_route -output_drc [stage_file 9 eco_drc rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+check_antennas
+
+# RESULT
+extract eco
+report_state "after the ECO, extracted" $report
+close $report
+
+save_stage 9 eco

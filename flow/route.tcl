@@ -1,0 +1,53 @@
+source flow/settings.tcl
+load_corners 7 cts
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# The router goes on where the adjusted capacity alone is exceeded, so the stage stops itself on any entry in the
+# congestion report. A crowded floorplan then shows here and not in detailed routing.
+proc stop_on_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "global routing leaves overflow, see $report"
+  }
+}
+
+set congestion [stage_file 8 congestion rpt]
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+stop_on_overflow $congestion
+estimate_parasitics -global_routing
+set report [stage_file 8 global_timing txt]
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+stop_on_overflow $congestion
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc [stage_file 8 route_drc rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -verbose 1
+check_antennas
+
+save_stage 8 route
