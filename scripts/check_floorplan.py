@@ -170,6 +170,16 @@ def parse_wiring(items, scale, special):
             last = None
             while index < len(tokens) and tokens[index] not in ("NEW", ";") and not (
                     tokens[index] == "+" and index + 1 < len(tokens) and tokens[index + 1] in ("USE", "SOURCE", "WEIGHT")):
+                # A patch is a rectangle around the last point, and a virtual point starts a piece without a wire.
+                if tokens[index] == "RECT" and last is not None and index + 6 < len(tokens) and tokens[index + 1] == "(":
+                    left, low, right, high = (int(value) / scale for value in tokens[index + 2:index + 6])
+                    segments.append((net, layer, (last[0] + left, last[1] + low, last[0] + right, last[1] + high)))
+                    index = tokens.index(")", index) + 1
+                    continue
+                if tokens[index] == "VIRTUAL" and index + 3 < len(tokens) and tokens[index + 1] == "(":
+                    last = (int(tokens[index + 2]) / scale, int(tokens[index + 3]) / scale)
+                    index = tokens.index(")", index) + 1
+                    continue
                 if tokens[index] == "(":
                     x, y = tokens[index + 1], tokens[index + 2]
                     x = last[0] if x == "*" and last else int(x) / scale
@@ -263,7 +273,29 @@ def check_utilization(report, design, cells, sites, stage):
     faults = [] if utilization <= bound else [f"{utilization:.1f}% is over the {stage} bound of {bound:.0f}%"]
     report.check("utilization", faults,
                  f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows, {utilization:.1f}% (bound {bound:.0f}% {stage})")
+    if stage == "routed":
+        print_outline_at(design, cell_area, row_area, UTILIZATION_ROUTED)
     return utilization
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def print_outline_at(design, cell_area, row_area, target):
+    """The outline at which these cells fill the target share of the rows. What the L holds beyond its rows (macros,
+    halos, margins and cut row ends) is taken as fixed, and the L keeps its shape and aspect ratio."""
+    die = design["die"]
+    l_area = polygon_area(die)
+    xs, ys = [point[0] for point in die], [point[1] for point in die]
+    box_area = (max(xs) - min(xs)) * (max(ys) - min(ys))
+    rows_needed = 100 * cell_area / target
+    l_needed = rows_needed + (l_area - row_area)
+    box_needed = l_needed * box_area / l_area
+    width = (box_needed * ASPECT) ** 0.5
+    print(f"NOTE outline at {target:.0f}%: {rows_needed:.0f} um2 of rows, an L of {l_needed:.0f} um2 in a box of "
+          f"{width:.1f} x {width / ASPECT:.1f} um ({box_needed / 1e6:.3f} mm2), against {max(xs) - min(xs):.1f} x "
+          f"{max(ys) - min(ys):.1f} um now")
 
 
 def check_notch(report, design, cells, notch):
