@@ -1,11 +1,12 @@
 # Exported: BUILD_DIR REVISION SYNTH PNR EQCHECK SIGNOFF STAGE_DIR SYNTH_DIR
 # Targets: synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault flow-ci
+#          cts route eco finish gds clock-report check-routed signoff-A
 
 BUILD_DIR ?= build
 REVISION ?= A
 DESIGN := gnss_engine
 PYTHON ?= python3
-THREADS := 8
+THREADS ?= 8
 comma := ,
 
 SYNTH ?= gatesyn
@@ -15,7 +16,7 @@ SIGNOFF ?= signoff
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
-export BUILD_DIR REVISION
+export BUILD_DIR REVISION THREADS
 
 SYNTH_DIR := $(BUILD_DIR)/$(DESIGN)/synth
 STAGE_DIR := $(BUILD_DIR)/$(DESIGN)/$(REVISION)
@@ -39,7 +40,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault \
-  flow-ci
+  flow-ci cts route eco finish gds clock-report check-routed signoff-A
 FORCE:
 
 # SYNTHESIS
@@ -94,6 +95,65 @@ $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/6_place.def $(STAGE_DIR)/6_place.v &: $(ST
 
 floorplan: $(STAGE_DIR)/5_pdn.odb
 place: $(STAGE_DIR)/6_place.def
+
+# CLOCK TREE TO GDS
+# The tree reads the constraints again once it stands, and so does every later stage, so both the SDC and the
+# helper that it sources are inputs.
+SDC_INPUTS := $(FUNC_SDC) /opt/signoff/sdc.tcl
+FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach size,512x64 512x32 64x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
+LIB_INPUTS := $(CELL_LIB) $(MACRO_LIBS) $(FAST_LIBS)
+EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+$(STAGE_DIR)/7_cts.inputs: $(STAGE_DIR)/6_place.odb flow/settings.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
+	$(call hash_inputs,$(LIB_INPUTS))
+$(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/7_cts.inputs
+	$(call PNR_RUN,cts)
+	@grep -h "ahead of the registers\|delay buffers" $(STAGE_DIR)/cts.log
+	@head -3 $(STAGE_DIR)/7_cts_timing.txt
+
+$(STAGE_DIR)/8_route.inputs: $(STAGE_DIR)/7_cts.odb flow/settings.tcl flow/route.tcl $(SDC_INPUTS) FORCE
+	$(call hash_inputs,$(LIB_INPUTS))
+$(STAGE_DIR)/8_route.odb: $(STAGE_DIR)/8_route.inputs
+	$(call PNR_RUN,route)
+	@grep -h "GRT-9010\|DRT-9910\|ANT-0002" $(STAGE_DIR)/route.log | tail -3
+
+$(STAGE_DIR)/9_eco.inputs: $(STAGE_DIR)/8_route.odb flow/settings.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
+$(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_eco.inputs
+	$(call PNR_RUN,eco)
+	@cat $(STAGE_DIR)/9_eco_timing.txt | grep -v "^$$"
+
+$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/9_eco.odb flow/settings.tcl flow/finish.tcl $(SDC_INPUTS) FORCE
+	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/final.inputs
+	$(call PNR_RUN,finish)
+	@head -3 $(STAGE_DIR)/final_timing.txt
+
+$(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def scripts/merge_gds.py
+	$(PYTHON) scripts/merge_gds.py $(STAGE_DIR)/final.def $(STAGE_DIR)/final_partial.gds && mv $(STAGE_DIR)/final_partial.gds $@
+
+cts: $(STAGE_DIR)/7_cts.odb
+route: $(STAGE_DIR)/8_route.odb
+eco: $(STAGE_DIR)/9_eco.odb
+finish: $(STAGE_DIR)/final.def
+gds: $(STAGE_DIR)/final.gds
+
+# ROUTED REPORTS
+clock-report: $(STAGE_DIR)/final.odb
+	STAGE=final $(PNR) -exit scripts/clock_report.tcl > $(STAGE_DIR)/clock_report.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/clock_report.log; exit 1; }
+	@cat $(STAGE_DIR)/final_clocks.txt
+
+check-routed: $(STAGE_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --stage routed --chains $(STAGE_DIR)/final.def
+
+# SIGN-OFF OF REVISION A
+# The configuration names its files under build/, so this target refuses another build folder rather than
+# judge old files there.
+signoff-A: $(STAGE_DIR)/final.gds
+	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN).toml
 
 # FLOW CHECKS
 # Fails on a gap in the constraints, a name that matches nothing, an illegal macro or a loose supply.
