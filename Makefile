@@ -22,19 +22,27 @@ twiddle-check:
 	python3 scripts/gen_twiddle.py --check
 
 # SIGN-OFF
+SIGNOFF_CORES ?= 8
+
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/bench
 
 mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD_DIR)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off of revision A from a clean checkout, and the project's own checks that it
+# does not make: scan shift on the routed netlist, the four-state reset run, the routed
+# floorplan and utilization check, and the clock report at the SRAM pins and port registers.
+signoff: signoff-A
+	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
+	$(MAKE) xcheck check-routed clock-report
 
-# LAYOUT PICTURE
-image: $(STAGE_DIR)/6_place.def
-	DEF_FILE=$< IMAGE_FILE=doc/images/gnss_engine_A_placed.png QT_QPA_PLATFORM=offscreen \
+# LAYOUT PICTURES
+image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
+	DEF_FILE=$(STAGE_DIR)/6_place.def IMAGE_FILE=doc/images/gnss_engine_A_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_image.tcl > $(STAGE_DIR)/image.log 2>&1
+	DEF_FILE=$(STAGE_DIR)/final.def IMAGE_FILE=doc/images/gnss_engine_A_routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_image.tcl >> $(STAGE_DIR)/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check twiddle-check bench mutants flow-ci
+ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault

@@ -250,6 +250,9 @@ For each point of the inverse result, ``q = (re^2 + im^2) >> D`` with ``D = max(
 (3 at FW 16, 1 at 15), as a 32-bit unsigned number. The sum memory ``u_sum_ram`` row j holds
 the sums of points 2j (bits [31:0]) and 2j+1 (bits [63:32]). In the first millisecond of a
 bin the sum is written as q. In later ones ``sum = min(sum + q, 2^32 - 1)`` (finding D3).
+With the shift, q stays below 2^28 at every width from 14 to 16, so eight milliseconds stay
+below 2^31 and no input at the ports makes a sum saturate. The saturating add is kept as the
+plan states. The top-level bench cannot reach it, so a mutant there can survive.
 
 In the pass of a bin's last millisecond the detector also finds, over the final sums:
 PEAK, the largest sum, with CODE_INDEX its lowest index; LEFT and RIGHT, the sums at
@@ -482,6 +485,13 @@ mask, 1 writes), and gives ``read_data`` from a register in the wrapper, two cyc
 request. Its inputs come straight from registers of the unit. ``A_DLY`` is tied to 1 and the
 BIST inputs to 0.
 
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass on (r04). Its runs called for no RTL change. A
+later change needs a reason from a report, a review or a failing test, and from the freeze
+on coverage runs in CI.
+
 Floorplan
 ---------
 
@@ -497,7 +507,10 @@ height, left to the front end's ADC and decimator. The box's width is the one fr
   die is 2,420.16 x 1,512.00 um with a notch of 968.16 x 680.40 um, and the placed design
   uses 43.9% of its 1.538 mm² of rows (r03).
 
-The outline is frozen from the routed cell area of the first full pass.
+The outline is frozen from the routed cell area of the first full pass (r04). Cells filled
+45.9% of the rows of the trial die, and 50% at the routed stage needs a box of about
+2,368.6 x 1,480.4 um with the same macros, keep-outs and margins. That outline is the
+target from RTL freeze on.
 
 Macros are placed by bandwidth, by the floorplan stage's own queries on the instance names.
 

@@ -55,7 +55,20 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 675,766
      - 43.9%
 
+   * - r04 first full pass, sign-off
+     - 7992d41 with ad01b96 to d8cceea
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 46,887 placed
+     - +0.928
+     - 0
+     - +0.065
+     - 0
+     - 0 (deck), 7 (router, notch pins)
+     - 706,311
+     - 45.9%
+
 Records of the runs that decided something:
 
 - r01_width_study.rst
 - r02_r03_placement.rst
+- r04_first_full_pass.rst
