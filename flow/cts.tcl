@@ -223,7 +223,8 @@ foreach clock {axi_clk fe_clk} {
 
 # SCAN PORT BUFFERS
 # The scan chains were stitched to the bare scan_in ports and to the scan_mode gates at scan_out, so these ports
-# get their buffers here, beside their pins.
+# get their buffers here, beside their pins. Setup repair takes out buffers that no late path needs, so these
+# are marked dont_touch.
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
   if {![regexp {^scan_(in|out)\[(\d+)\]$} $port -> direction index]} continue
@@ -233,6 +234,9 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [string map {[ \\[ ] \\]} $port] -buffer_cell sg13g2_buf_4 \
     -location [list [expr {[$box xMin] / double($dbu)}] [expr {([$box yMin] + 2.0 * $dbu) / $dbu}]] \
     -buffer_name scan_${direction}_buffer_$index -net_name scan_${direction}_buffered_$index
+  foreach iterm [[$bterm getNet] getITerms] {
+    set_dont_touch [get_cells [[$iterm getInst] getName]]
+  }
 }
 
 detailed_placement

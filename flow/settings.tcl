@@ -30,11 +30,10 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # FLOORPLAN
 # The die is a 1.6:1 box less a south-west notch of 40% of its width and 45% of its height, and die_width is
-# its only free figure. The first full synthesis gave 0.59 mm2 of standard cells. With 1.3 times that for scan
-# flops, the clock tree and repair, 50% at the routed stage needs 1.54 mm2 of rows. The macros take 1.28 mm2
-# and their halos, the core margins and the cut row ends about 0.18 mm2, so the L must hold 3.0 mm2. That is
-# 82% of a box 2,420 um wide. The macro stage prints the forecast, so a later synthesis shows when to resize.
-set die_width 2420.0
+# its only free figure. The trial box was 2,420 um wide, from 1.3 times the synthesized cell area. Routed in
+# it, the cells took 0.706 mm2, 45.9% of the rows, so the outline is frozen at the width that brings them to
+# 50% with the same macros, keep-outs and margins. The macro stage prints a forecast for a later synthesis.
+set die_width 2368.6
 set aspect 1.6
 set notch_width_share 0.40
 set notch_height_share 0.45
@@ -79,6 +78,7 @@ set tm1_strap_pitch 75.6
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set place_density 0.60
+set leg_channel_density 30                ;# percent, in the FFT leg's west channel during global placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh*
   sg13g2_fill* sg13g2_decap* sg13g2_antennanp sg13g2_sdfbbp_1}
 
@@ -104,10 +104,10 @@ set setup_margin 0.05
 set hold_margin 0.1
 
 # ROUTING
-# Capacity held back per layer in global routing. Metal2 carries most pin access, so it gives up most. The
-# overflow sits on Metal2 at the mouths of the SRAM channels, above all west of u_fft_ram0 where the FFT leg's
-# buses turn north, and 0.4 on Metal2 left a track over there.
-set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Capacity held back per layer in global routing. Metal2 carries the cells' pin access, so it gives up most.
+# At 0.35 on Metal2 and 0.3 on Metal3 single tracks were left over where the detector crosses the FFT cluster's
+# north row and in the solver channel, while detailed routing still found room there.
+set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.1 Metal5 0.1}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
