@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image
+.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image feed-points feed-points-check
 
 all: place
 
@@ -33,9 +33,19 @@ mutants:
 # The whole sign-off of revision A from a clean checkout, and the project's own checks that it
 # does not make: scan shift on the routed netlist, the four-state reset run, the routed
 # floorplan and utilization check, and the clock report at the SRAM pins and port registers.
-signoff: signoff-A
+signoff: feed-points-check signoff-A
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
 	$(MAKE) xcheck check-routed clock-report
+
+# IR FEED POINTS
+# Generated from the routed layout; the committed file must match the layout that sign-off reads.
+POWER_TOML := signoff/gnss_engine_power.toml
+
+feed-points: $(STAGE_DIR)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $(STAGE_DIR)/final.def -o $(POWER_TOML)
+
+feed-points-check: $(STAGE_DIR)/final.def scripts/feed_points.py
+	python3 scripts/feed_points.py $(STAGE_DIR)/final.def -o $(POWER_TOML) --check
 
 # LAYOUT PICTURES
 image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def

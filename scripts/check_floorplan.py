@@ -11,9 +11,10 @@ NOTCH_WIDTH_SHARE = 0.40
 NOTCH_HEIGHT_SHARE = 0.45
 SHARE_TOLERANCE = 0.01
 UTILIZATION_ROUTED = 50.0
-# Placement leaves out the clock tree (about one buffer for eight flops, 1% of the area), timing repair (1%)
-# and the hold buffers on some 1,300 SRAM inputs (4%). A placed design over 47% would then land over 50%.
-UTILIZATION_PLACED = 47.0
+# From placement to the routed design the cells grew by 4.5% in the trial box 2,420 um wide and by 4.1% in the
+# frozen one: 2.1 to 2.8% with the clock tree and its repair, 1.6 to 1.9% with routing repair and hold buffers.
+# A placed design over 47.8% would then land over 50%.
+UTILIZATION_PLACED = 47.8
 PIN_CHANNEL = 80.0
 NORTH_BAND = 110.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -270,9 +271,9 @@ def check_utilization(report, design, cells, sites, stage):
                     if not cells[c["master"]]["block"] and not FILL.match(c["master"]))
     bound = UTILIZATION_ROUTED if stage == "routed" else UTILIZATION_PLACED
     utilization = 100 * cell_area / row_area if row_area else float("inf")
-    faults = [] if utilization <= bound else [f"{utilization:.1f}% is over the {stage} bound of {bound:.0f}%"]
+    faults = [] if utilization <= bound else [f"{utilization:.1f}% is over the {stage} bound of {bound:g}%"]
     report.check("utilization", faults,
-                 f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows, {utilization:.1f}% (bound {bound:.0f}% {stage})")
+                 f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows, {utilization:.1f}% (bound {bound:g}% {stage})")
     if stage == "routed":
         print_outline_at(design, cell_area, row_area, UTILIZATION_ROUTED)
     return utilization
