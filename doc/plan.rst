@@ -509,8 +509,14 @@ height, left to the front end's ADC and decimator. The box's width is the one fr
 
 The outline is frozen from the routed cell area of the first full pass (r04). Cells filled
 45.9% of the rows of the trial die, and 50% at the routed stage needs a box of about
-2,368.6 x 1,480.4 um with the same macros, keep-outs and margins. That outline is the
-target from RTL freeze on.
+2,368.6 x 1,480.4 um with the same macros, keep-outs and margins. The floorplan snaps that
+to 2,368.80 x 1,481.76 um with a notch of 947.52 x 665.28 um, which is the outline from RTL
+freeze on. There the routed cells fill 49.6% of the 1.418 mm² of rows (r05).
+
+At the frozen width the FFT leg's west channel, between the notch and ``u_fft_ram2``, is
+126 um wide. It is held to 30% density during global placement, so that it stays free for
+the sample port's flops, the scan pins and the buses that turn into the leg, which would
+otherwise overflow global routing at the inner corner of the L (r05).
 
 Macros are placed by bandwidth, by the floorplan stage's own queries on the instance names.
 

@@ -58,7 +58,7 @@ over the area of the placement rows (the L-shaped core less macros and their kee
    * - r04 first full pass, sign-off
      - 7992d41 with ad01b96 to d8cceea
      - GDS, whole sign-off: SIGNOFF PASS
-     - 46,887 placed
+     - 46,875 placed
      - +0.928
      - 0
      - +0.065
@@ -67,8 +67,21 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 706,311
      - 45.9%
 
+   * - r05 frozen outline, sign-off
+     - 2a22596
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 46,113 placed
+     - +1.550
+     - 0
+     - +0.040
+     - 0
+     - 0 (deck), 7 (router, notch pins)
+     - 703,641
+     - 49.6%
+
 Records of the runs that decided something:
 
 - r01_width_study.rst
 - r02_r03_placement.rst
 - r04_first_full_pass.rst
+- r05_frozen_outline.rst

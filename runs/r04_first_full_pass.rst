@@ -99,5 +99,9 @@ PASS:
            note: density was not checked
    SIGNOFF PASS gnss_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+The same layout, rebuilt from commit 7be8c84 in the project's own build folder, passed again
+with the ``record`` check comparing against those figures (``SIGNOFF PASS gnss_engine: 30
+passed``).
+
 Not run in this pass: revision B, the stricter antenna deck, density rules and metal fill,
 and the scan shift simulation on the routed netlist.
