@@ -1,6 +1,6 @@
 # Exported: BUILD_DIR REVISION SYNTH PNR EQCHECK SIGNOFF STAGE_DIR SYNTH_DIR
 # Targets: synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault flow-ci
-#          cts route eco finish gds clock-report check-routed signoff-A
+#          cts route eco finish gds clock-report check-routed signoff-A views views-check
 
 BUILD_DIR ?= build
 REVISION ?= A
@@ -147,6 +147,55 @@ clock-report: $(STAGE_DIR)/final.odb
 
 check-routed: $(STAGE_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --stage routed --chains $(STAGE_DIR)/final.def
+
+# HAND-OFF VIEWS
+# Each corner's timing view and parasitics come from a session with that corner alone. The timing views read a
+# copy of the functional constraints without the driving cells, which the model would otherwise count into every
+# arc from an input. The abstract, the netlist and the signed-off constraints come from a session of their own.
+VIEWS_DIR := $(STAGE_DIR)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_SDC := $(STAGE_DIR)/$(DESIGN)_model.sdc
+BLOCK_VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v sdc)
+LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+SPEF_VIEWS := $(LIBERTY_VIEWS:.lib=.spef)
+
+.PHONY: views views-check
+
+$(VIEW_SDC): $(FUNC_SDC)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm $@; exit 1; }
+
+$(BLOCK_VIEW_FILES) &: $(STAGE_DIR)/final.odb flow/settings.tcl flow/views.tcl $(SDC_INPUTS)
+	@mkdir -p $(VIEWS_DIR)
+	BLOCK_VIEWS=1 $(PNR) -exit flow/views.tcl > $(STAGE_DIR)/views_block.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/views_block.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAGE_DIR)/final.odb $(VIEW_SDC) flow/settings.tcl flow/views.tcl \
+  $(SDC_INPUTS)
+	CORNER=$* $(PNR) -exit flow/views.tcl > $(STAGE_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/views_$*.log; exit 1; }
+	@grep -h "^worst slack" $(STAGE_DIR)/views_$*.log | sed 's/^/$*: /'
+
+views: $(BLOCK_VIEW_FILES) $(LIBERTY_VIEWS) $(SPEF_VIEWS)
+
+# The check must also fail on two planted faults: the slow model without the pin irq, and the abstract with no
+# shape on irq.
+BAD_VIEWS_DIR = $(STAGE_DIR)/views_bad
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN).sdc
+views-check: views
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef $(LIBERTY_VIEWS)
+	@rm -rf $(BAD_VIEWS_DIR) && mkdir -p $(BAD_VIEWS_DIR)
+	@awk '/^ *pin\("irq"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
+	  { print }' $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib > $(BAD_VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib
+	@sed '/^  PIN irq$$/,/^  END irq$$/{/^    PORT$$/,/^    END$$/d}' $(VIEWS_DIR)/$(DESIGN).lef > $(BAD_VIEWS_DIR)/$(DESIGN).lef
+	@for fault in lib lef; do \
+	  if [ $$fault = lib ]; then set -- --lef $(VIEWS_DIR)/$(DESIGN).lef $(BAD_VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib; \
+	  else set -- --lef $(BAD_VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib; fi; \
+	  $(VIEWS_CHECK) "$$@" > $(BAD_VIEWS_DIR)/$$fault.txt; status=$$?; \
+	  grep "^FAIL" -A1 $(BAD_VIEWS_DIR)/$$fault.txt; \
+	  [ $$status -eq 1 ] && grep -q "irq" $(BAD_VIEWS_DIR)/$$fault.txt \
+	    || { echo "views check ended with $$status on a $$fault without irq"; exit 1; }; \
+	done; echo "views check fails as expected on both planted faults"
 
 # SIGN-OFF OF REVISION A
 # The configuration names its files under build/, so this target refuses another build folder rather than
