@@ -30,12 +30,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-# The whole sign-off of revision A from a clean checkout, and the project's own checks that it
-# does not make: scan shift on the routed netlist, the four-state reset run, the routed
-# floorplan and utilization check, and the clock report at the SRAM pins and port registers.
+# The whole sign-off of revision A from a clean checkout, the project's own checks that it
+# does not make (scan shift on the routed netlist, the four-state reset run, the routed
+# floorplan and utilization check, the clock report at the SRAM pins and port registers), and
+# the hand-off views with their check.
 signoff: feed-points-check signoff-A
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
-	$(MAKE) xcheck check-routed clock-report
+	$(MAKE) xcheck check-routed clock-report views-check
 
 # IR FEED POINTS
 # Generated from the routed layout; the committed file must match the layout that sign-off reads.
