@@ -112,4 +112,11 @@ The whole sign-off ran on commit 2a22596 with ``--record``, and its figures repl
 Sign-off's own ``utilisation_pct`` (57.4%) counts cells and macros over the core's bounding
 box, notch included. The specification's 50% is the project's figure over the row area.
 
-Not run: revision B, the stricter antenna deck, density rules and fill.
+``make signoff`` then ran from a clean clone of commit a2fa283, which rebuilt the layout from
+synthesis in 23 minutes with the whole sign-off. The layout came out the same: the feed
+points matched it, and the ``record`` check found every figure within 2% of r05's
+(``SIGNOFF PASS gnss_engine: 29 passed``, with ``record`` 18 of 18). The project's own checks
+passed after it: the scan shift through all eight chains of the routed netlist, the
+four-state reset run, the routed floorplan check and the clock report.
+
+Not run: revision B, density rules and fill.
