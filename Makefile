@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image feed-points feed-points-check
+.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image feed-points feed-points-check antenna-strict antenna-strict-fault antenna-run-bad
 
 all: place
 
@@ -36,7 +36,39 @@ mutants:
 # the hand-off views with their check.
 signoff: feed-points-check signoff-A
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
-	$(MAKE) xcheck check-routed clock-report views-check
+	$(MAKE) xcheck check-routed clock-report views-check antenna-strict antenna-strict-fault
+
+# STRICT ANTENNA CHECK
+# A run-time copy of the kit's antenna deck that no longer counts a diode which only a higher
+# metal joins, so that an antenna fault the stock deck passes shows. The copy stays in build/.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR = $(STAGE_DIR)/antenna_strict
+
+# $(1): the GDS, $(2): the report folder; the run fails on a marker or an unreadable report
+define antenna_run
+	@mkdir -p $(2)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" \
+	  $(KIT_DECKS)/antenna.drc > $(2)/strict.drc
+	klayout -b -r $(2)/strict.drc -rd input=$(abspath $(1)) -rd topcell=gnss_engine \
+	  -rd report=$(abspath $(2))/antenna.lyrdb > $(2)/antenna.log 2>&1 || { tail -20 $(2)/antenna.log; exit 1; }
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); count = text.count("<item>"); \
+	  print(f"strict antenna deck: {count} markers"); sys.exit(1 if count or "<categories>" not in text else 0)' \
+	  $(2)/antenna.lyrdb
+endef
+
+antenna-strict: $(STAGE_DIR)/final.gds
+	$(call antenna_run,$<,$(ANTENNA_DIR))
+
+antenna-strict-fault:
+	@mkdir -p $(ANTENNA_DIR)_fault
+	python3 tests/cases/antenna_bad/make_gds.py $(ANTENNA_DIR)_fault/bad.gds
+	@$(MAKE) --no-print-directory antenna-run-bad > $(ANTENNA_DIR)_fault/make.log 2>&1 \
+	  && { echo "strict antenna check passed a gate under a bare plate"; exit 1; }; \
+	  grep "markers" $(ANTENNA_DIR)_fault/make.log; echo "strict antenna check fails as expected"
+
+antenna-run-bad:
+	$(call antenna_run,$(ANTENNA_DIR)_fault/bad.gds,$(ANTENNA_DIR)_fault)
 
 # IR FEED POINTS
 # Generated from the routed layout; the committed file must match the layout that sign-off reads.
@@ -56,4 +88,5 @@ image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 	  openroad -exit scripts/layout_image.tcl >> $(STAGE_DIR)/image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault
+ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
+  antenna-strict-fault
