@@ -119,4 +119,9 @@ points matched it, and the ``record`` check found every figure within 2% of r05'
 passed after it: the scan shift through all eight chains of the routed netlist, the
 four-state reset run, the routed floorplan check and the clock report.
 
+The kit's antenna deck, in a run-time copy that no longer counts a diode which only a higher
+metal joins (``make antenna-strict``), found no marker in the GDS of commit 2a22596's layout in
+11 minutes. The same deck reports 7 markers on a small planted gate under a bare Metal1
+plate (``make antenna-strict-fault``).
+
 Not run: revision B, density rules and fill.
