@@ -47,15 +47,19 @@ Clocks and resets
 
 - ``clk`` is 115 MHz. ``axi_clk`` is ``clk`` divided by two outside the block, and must reach
   our pin with its rising edges aligned to rising edges of ``clk``. The block times the
-  crossings between the two as synchronous, with no synchronizer, so the chip must balance
-  the two clocks to our pins as it would two sinks of one tree.
+  crossings between the two as synchronous, with no synchronizer. The skew between the two
+  pins must stay within 150 ps either way, at every corner. The block was signed off with
+  that skew added to the setup and hold uncertainty of every path between the two clocks,
+  and the block's Liberty model does not show these internal paths to chip-level timing.
 - ``fe_clk`` (16.384 MHz) is asynchronous to both and crosses through a FIFO.
 - Inside the block each clock reaches its registers about 2.1 ns after the pin at the slow
   corner and 0.9 ns at the fast corner. ``axi_clk`` and ``fe_clk`` are delayed at their roots
   to meet ``clk``'s arrival. The SRAM clock pins are tapped 0.82 to 0.96 ns ahead of the
   registers.
-- Each reset is active low, asserted asynchronously and released inside the block through
-  its own synchronizer. Hold each low for at least 300 ns.
+- Each reset is active low and is held low for at least 300 ns. ``rst_n`` and
+  ``axi_aresetn`` are synchronized inside the block on both edges, so ``clk`` and ``axi_clk``
+  must run while they are low. ``fe_rst_n`` acts at once and is released through its own
+  synchronizer.
 
 Port timing
 -----------

@@ -380,10 +380,12 @@ Where requests meet
 Resets
 ------
 
-Each of the three resets acts alone. It is asserted asynchronously and released through a
-two-flop synchronizer in its own clock domain. It must be held low for at least 300 ns, so
-that every domain sees it. While ``scan_mode`` is high the synchronizers are bypassed and the
-pins act directly.
+Each of the three resets acts alone and must be held low for at least 300 ns. ``rst_n`` and
+``axi_aresetn`` take effect at the second rising edge of their own clock after the pin
+changes, when asserted as well as when released, so ``clk`` and ``axi_clk`` must run while
+they are low. ``fe_rst_n`` is asserted asynchronously and released at the second rising edge
+of ``fe_clk``. While ``scan_mode`` is high the synchronizers are bypassed and the pins act
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -400,15 +402,17 @@ pins act directly.
    * - ``axi_aresetn``
      - Resets the AXI slave alone. All AXI outputs go low. A transfer in progress is dropped
        without a response. A write that had already been passed to the register bank takes
-       effect exactly once, or not at all if it had not. The engine keeps running, and the
-       registers and ``irq`` keep their state.
+       effect exactly once, or not at all if it had not. A satellite-table window access
+       held for the solver completes once, without a response. The engine keeps running,
+       and the registers and ``irq`` keep their state.
    * - ``fe_rst_n``
      - Resets the FIFO's write side, and its read side through a synchronized copy. Samples
        are dropped. A capture in progress aborts with ABORT_CAUSE 1. FE_ACTIVE reads 0, and a
        trigger sets TRIGGER_ERROR.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first
-cycle after a reset ends waits, without error, until the synchronized reset state allows it.
-For up to two ``axi_clk`` cycles after ``rst_n`` falls, before the synchronized core state
-reaches the AXI slave, an address can still be accepted. That transfer completes with
-SLVERR.
+cycle after a reset ends waits, without error, until both sides of the AXI slave's link to the
+register bank are out of reset. After a reset of either side, alone, no access is repeated
+and none is invented, whatever the number of accesses before it.
+For up to two ``axi_clk`` cycles after ``rst_n`` falls, before the core's reset reaches the
+AXI slave, an address can still be accepted. That transfer completes with SLVERR.

@@ -49,11 +49,26 @@ acknowledgement between the two domains is a toggle, and data beside it is held 
 toggle is answered. ``fe_clk`` is asynchronous: the sample FIFO crosses by Gray pointers and
 two-flop synchronizers.
 
-Each domain's reset is released by its own ``gnss_reset_sync``. Its state reaches the other
-domains through ``gnss_sync``, and logic that accepts a transfer reads only that copy.
-Registers that another domain or an SRAM pin samples are cleared at a clock edge, not by the
-asynchronous reset, so that an asynchronous assertion cannot cut a handshake or an SRAM
-write in half.
+The two pins are driven by separate branches of the chip's tree, so ``axi_clk`` may reach its
+pin up to 150 ps before or after ``clk``. Paths between the two clocks carry that skew as
+extra uncertainty in both directions: 0.672 ns for setup (the larger clock's 0.522 ns plus
+0.15 ns) and 0.20 ns for hold. Without it a path that signs off at zero hold slack would fail
+by the skew at any frequency, and chip-level timing with the block's Liberty model cannot see
+the path.
+
+``rst_n`` and ``axi_aresetn`` are sampled by a two-flop ``gnss_reset_sync`` in their own
+domain and act at a clock edge when asserted as well as when released. Every register of
+``clk`` and ``axi_clk`` then changes only just after a clock edge, in reset too, so no
+handshake flop, request address or SRAM enable sees its input change inside its setup
+window. An asynchronous assertion would do that, and STA does not time it. The clocks must
+therefore run while these resets are low. ``fe_rst_n`` is asserted asynchronously, because
+``fe_clk`` can stop, and is released through its own synchronizer. The core's and the front
+end's reset states reach each other's domain through ``gnss_sync``.
+
+Between ``clk`` and ``axi_clk`` the reset state crosses as two link flags, ``slave_ready``
+and ``bank_ready``, timed by STA like the toggles (see "AXI slave to register bank"). A
+synchronized copy of each reset would let one side start again before the other had cleared
+its toggle.
 
 .. list-table::
    :header-rows: 1
@@ -65,31 +80,31 @@ write in half.
    * - ``core_rst_n``
      - ``u_core_reset``
      - ``clk``
-     - core reset, released synchronously
+     - core reset, asserted and released at a clock edge
    * - ``axi_rst_n``
      - ``u_axi_reset``
      - ``axi_clk``
-     - AXI reset
+     - AXI reset, asserted and released at a clock edge
    * - ``fe_core_rst_n``
      - ``u_fe_reset``
      - ``fe_clk``
-     - front-end reset
-   * - ``core_active_axi``
-     - ``u_core_active_axi``
-     - ``axi_clk``
-     - the core is out of reset
+     - front-end reset, asserted at once, released at a clock edge
    * - ``core_active_fe``
      - ``u_core_active_fe``
      - ``fe_clk``
      - the core is out of reset
-   * - ``axi_active_core``
-     - ``u_axi_active_core``
-     - ``clk``
-     - the AXI slave is out of reset
    * - ``fe_active_core``
      - ``u_fe_active_core``
      - ``clk``
      - the front end is out of reset (STATUS.FE_ACTIVE)
+   * - ``slave_ready``
+     - ``u_axi_slave``
+     - ``axi_clk``
+     - the slave's request toggle is cleared and aligned with the bank
+   * - ``bank_ready``
+     - ``u_regs``
+     - ``clk``
+     - the bank's acknowledgement toggle is cleared and aligned with the slave
 
 Data flow and schedule
 ----------------------
@@ -349,10 +364,24 @@ AXI slave to register bank
 ``req_toggle`` (``axi_clk``) changes once for each request. ``req_write``, ``req_addr[11:0]``,
 ``req_wdata[31:0]`` and ``req_wstrb[3:0]`` are held with it. The register bank serves the
 request and changes ``ack_toggle`` (``clk``), with ``ack_rdata[31:0]`` and ``ack_error`` held
-beside it. The bank ignores ``req_toggle`` while ``axi_active_core`` is low, and then makes
-``ack_toggle`` follow it. The slave accepts a new address only while ``core_active_axi`` is
-high and ``ack_toggle`` equals ``req_toggle``. If ``core_active_axi`` falls with a request
-open, the slave answers it with SLVERR and clears ``req_toggle``.
+beside it.
+
+Each side also keeps a link flag, ``slave_ready`` in the slave and ``bank_ready`` in the bank.
+Each domain's reset clears its own toggle and flag at a clock edge. Then:
+
+- While ``bank_ready`` is low, the slave accepts no address, clears ``req_toggle`` and
+  ``slave_ready``, and answers a transfer that it had accepted with SLVERR.
+- While ``slave_ready`` is low, the bank serves nothing, clears ``ack_toggle`` and sets
+  ``bank_ready``. A window access that the bank had passed to the solver still completes
+  there, once, but is not acknowledged.
+- The slave sets ``slave_ready`` when it sees ``bank_ready`` high.
+- The bank serves a request only while both flags are high and the toggles differ. The slave
+  accepts a new address only while both flags are high and the toggles are equal.
+
+After a reset of either side both toggles are therefore 0 before any new request, whatever
+the reset's length and the number of accesses before it, so no access is repeated or
+invented. ``slave_ready`` stays low for at least one ``axi_clk`` cycle, which holds two
+``clk`` edges, so the bank always sees it.
 
 Register bank to engine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,7 +561,13 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
   across the capture channel, with ``u_capture_ram2`` (MX) back to back with
   ``u_capture_ram1`` and facing the north band.
 - A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
-  apart. A north band of at least 110 um holds no macro, so that revision B moves none.
+  apart.
+- Revision B gives up the top 15 rows (56.7 um, about 9.4% of the rows), which brings the
+  routed cells from 49.6% to about 55%. The north band holds no macro to a depth of 136.7 um,
+  so that ``u_capture_ram2``'s pins still face 80 um of rows in revision B and no macro
+  moves. The west arm is 801.36 um high above the notch. Its three macros (574.02 um), the
+  capture channel and the band leave 10.64 um, so there the pinless edges stand 5 um apart and
+  5 um from the notch, which is the keep-out alone.
 - Macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5 straps.
 
 Pins are placed by edge: the AXI port and the clock and reset pins on the north edge, the
