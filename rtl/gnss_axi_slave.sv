@@ -1,10 +1,9 @@
 // AXI4-Lite slave that hands one register access at a time to the core clock domain.
 module gnss_axi_slave (
   input  logic        axi_clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        axi_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
-  input  logic        core_active,
+  input  logic        bank_ready,
+  output logic        slave_ready,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] axi_awaddr,  // bits [1:0] ignored
@@ -83,6 +82,7 @@ module gnss_axi_slave (
   logic        read_waiting;
   logic        read_owed;  // a read waited while a write was offered, so it goes next
   logic        choose_write;
+  logic        link_up;
   logic        request_free;
   logic        handshake;
   logic        launch;
@@ -93,13 +93,14 @@ module gnss_axi_slave (
   assign write_waiting = port_awvalid & port_wvalid;
   assign read_waiting = port_arvalid;
   assign choose_write = write_waiting & ~(read_owed & read_waiting);
-  assign request_free = core_active & (ack_toggle == req_toggle);
+  assign link_up = bank_ready & slave_ready;
+  assign request_free = link_up & (ack_toggle == req_toggle);
   assign handshake = write_selected ? write_waiting : read_waiting;
-  assign launch = (state == TAKE) & handshake & core_active;
-  assign answered = (state == WAIT) & core_active & (ack_toggle == req_toggle);
+  assign launch = (state == TAKE) & handshake & link_up;
+  assign answered = (state == WAIT) & link_up & (ack_toggle == req_toggle);
 
   // A transfer that meets the core in reset is answered here, because the register bank cannot answer it.
-  assign refused = ((state == TAKE) & handshake & ~core_active) | ((state == WAIT) & ~core_active);
+  assign refused = ((state == TAKE) & handshake & ~link_up) | ((state == WAIT) & ~link_up);
 
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -121,7 +122,7 @@ module gnss_axi_slave (
         TAKE: begin
           if (!handshake) begin
             state <= IDLE;
-          end else if (core_active) begin
+          end else if (link_up) begin
             state <= WAIT;
           end else begin
             state <= RESPOND;
@@ -199,35 +200,40 @@ module gnss_axi_slave (
   assign axi_rresp = {read_error, 1'b0};
 
   // REQUEST TO THE CORE
-  // The core samples these registers, so the AXI reset clears them at a clock edge.
+  // The core samples these registers, so the AXI reset clears them at a clock edge. While the bank
+  // is not ready the toggle is held at 0, where the bank's acknowledgement starts too.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
+      slave_ready <= 1'b0;
       req_toggle <= 1'b0;
       req_write <= 1'b0;
       request_address <= '0;
       req_wdata <= '0;
       req_wstrb <= '0;
-    end else if (launch) begin
-      req_toggle <= ~req_toggle;
-      req_write <= write_selected;
-      request_address <= write_selected ? port_awaddr : port_araddr;
-      req_wdata <= port_wdata;
-      req_wstrb <= port_wstrb;
-    end else if (!core_active) begin
-      req_toggle <= 1'b0;
+    end else begin
+      slave_ready <= bank_ready;
+      if (launch) begin
+        req_toggle <= ~req_toggle;
+        req_write <= write_selected;
+        request_address <= write_selected ? port_awaddr : port_araddr;
+        req_wdata <= port_wdata;
+        req_wstrb <= port_wstrb;
+      end else if (!bank_ready) begin
+        req_toggle <= 1'b0;
+      end
     end
   end
 
   assign req_addr = {request_address, 2'b00};
 
   // PROTOCOL CHECKS
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
-    (state == WAIT) & core_active |=> $stable({req_toggle, req_write, request_address, req_wdata, req_wstrb}));
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
+    (state == WAIT) & link_up |=> $stable({req_toggle, req_write, request_address, req_wdata, req_wstrb}));
 
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     axi_bvalid & ~axi_bready |=> axi_bvalid & $stable(write_error));
 
-  assert property (@(posedge axi_clk) disable iff (!axi_rst_n)
+  assert property (@(posedge axi_clk) disable iff (axi_rst_n !== 1'b1)
     axi_rvalid & ~axi_rready |=> axi_rvalid & $stable({read_error, axi_rdata}));
 
 endmodule

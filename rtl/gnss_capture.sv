@@ -307,7 +307,7 @@ module gnss_capture (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture_read && capture_busy));
-  assert property (@(posedge clk) disable iff (!rst_n) !(capture_read && store_word));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_read && capture_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(capture_read && store_word));
 
 endmodule

@@ -324,19 +324,19 @@ module gnss_detector
   end
 
   // PROTOCOL CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     detect_start |-> state == IDLE);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state != IDLE |-> $stable({detect_first, detect_last, detect_slot_last, detect_bin, detect_slot, detect_buffer}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     detect_slot_last |-> detect_last);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     result_ack |-> result_request);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_due && write_due));
 
 endmodule

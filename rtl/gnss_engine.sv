@@ -44,22 +44,26 @@ module gnss_engine
 );
 
   // RESETS
+  // clk and axi_clk run through reset, so their resets also assert at a clock edge. Their state
+  // crosses between the two as the AXI link flags, and reaches fe_clk through synchronizers.
   logic core_rst_n;
   logic axi_rst_n;
   logic fe_core_rst_n;
-  logic core_active_axi;
   logic core_active_fe;
-  logic axi_active_core;
   logic fe_active_core;
 
-  gnss_reset_sync u_core_reset (
+  gnss_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
 
-  gnss_reset_sync u_axi_reset (
+  gnss_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_axi_reset (
     .clk       (axi_clk),
     .rst_n_in  (axi_aresetn),
     .scan_mode (scan_mode),
@@ -73,25 +77,11 @@ module gnss_engine
     .rst_n_out (fe_core_rst_n)
   );
 
-  gnss_sync u_core_active_axi (
-    .clk   (axi_clk),
-    .rst_n (axi_rst_n),
-    .d     (core_rst_n),
-    .q     (core_active_axi)
-  );
-
   gnss_sync u_core_active_fe (
     .clk   (fe_clk),
     .rst_n (fe_core_rst_n),
     .d     (core_rst_n),
     .q     (core_active_fe)
-  );
-
-  gnss_sync u_axi_active_core (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (axi_rst_n),
-    .q     (axi_active_core)
   );
 
   gnss_sync u_fe_active_core (
@@ -110,11 +100,14 @@ module gnss_engine
   logic        ack_toggle;
   logic [31:0] ack_rdata;
   logic        ack_error;
+  logic        slave_ready;
+  logic        bank_ready;
 
   gnss_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
-    .core_active     (core_active_axi),
+    .bank_ready      (bank_ready),
+    .slave_ready     (slave_ready),
     .axi_awaddr      (axi_awaddr),
     .axi_awprot      (axi_awprot),
     .axi_awvalid     (axi_awvalid),
@@ -186,7 +179,8 @@ module gnss_engine
   gnss_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .axi_active          (axi_active_core),
+    .slave_ready         (slave_ready),
+    .bank_ready          (bank_ready),
     .fe_active           (fe_active_core),
     .req_toggle          (req_toggle),
     .req_write           (req_write),

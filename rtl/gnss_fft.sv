@@ -218,7 +218,7 @@ module gnss_fft
     end
 
     // Each RAM serves at most one of the run's read, the run's write, a load and a detector read.
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0({run_read[r], run_write[r], load_hit[r], detect_hit[r]}));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({run_read[r], run_write[r], load_hit[r], detect_hit[r]}));
   end
 
   // In the replica stage 9 the first result goes to replica RAM 0 and the second to
@@ -414,9 +414,9 @@ module gnss_fft
   assign detect_im = detect_word[16+FFT_WIDTH-1:16];
 
   // ACCESS RULES
-  assert property (@(posedge clk) disable iff (!rst_n) point_valid && detect_read |-> fft_load_buffer != detect_buffer);
-  assert property (@(posedge clk) disable iff (!rst_n) load_valid && detect_read |-> load_buffer != detect_buffer);
-  assert property (@(posedge clk) disable iff (!rst_n) fft_start || running |-> !point_valid && !detect_read);
-  assert property (@(posedge clk) disable iff (!rst_n) fft_start |-> !running);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) point_valid && detect_read |-> fft_load_buffer != detect_buffer);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_valid && detect_read |-> load_buffer != detect_buffer);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fft_start || running |-> !point_valid && !detect_read);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fft_start |-> !running);
 
 endmodule

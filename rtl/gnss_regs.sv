@@ -6,7 +6,8 @@ module gnss_regs
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
-  input  logic        axi_active,
+  input  logic        slave_ready,
+  output logic        bank_ready,
   input  logic        fe_active,
 
   input  logic        req_toggle,
@@ -107,7 +108,7 @@ module gnss_regs
   assign address = {req_addr[11:2], 2'b00};
 
   // The request toggle comes from axi_clk, whose edges are clk edges, so it is sampled directly.
-  assign serve = axi_active & (req_toggle != ack_toggle) & ~window_request;
+  assign serve = bank_ready & slave_ready & (req_toggle != ack_toggle) & ~window_request;
   assign write_access = serve & req_write;
   assign read_access = serve & ~req_write;
   assign window_start = (write_access & (address == ADDR_TABLE_DATA_HI)) | (read_access & (address == ADDR_TABLE_DATA_LO));
@@ -318,7 +319,7 @@ module gnss_regs
 
       if (window_done) begin
         window_orphan <= 1'b0;
-      end else if (window_request & ~axi_active) begin
+      end else if (window_request & ~slave_ready) begin
         window_orphan <= 1'b1;
       end
     end
@@ -392,17 +393,18 @@ module gnss_regs
   end
 
   // ACKNOWLEDGEMENT
-  // These registers are sampled on axi_clk, so they are cleared at a clock edge. ack_error resets to 1,
-  // so that an open request whose toggle the clear happens to match is answered with SLVERR.
-  // A window access that outlives an AXI reset ends without an acknowledgement, because the slave may
-  // already have sent its next request.
+  // These registers are sampled on axi_clk, so they are cleared at a clock edge. While the slave is
+  // not ready the toggle is held at 0, where the slave's request starts too. A window access that
+  // outlives an AXI reset ends without an acknowledgement, because the slave has forgotten it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bank_ready <= 1'b0;
       ack_toggle <= 1'b0;
       ack_rdata <= '0;
-      ack_error <= 1'b1;
-    end else if (!axi_active) begin
-      ack_toggle <= req_toggle;
+      ack_error <= 1'b0;
+    end else if (!slave_ready) begin
+      bank_ready <= 1'b1;
+      ack_toggle <= 1'b0;
     end else if (serve & ~window_start) begin
       ack_toggle <= req_toggle;
       ack_rdata <= read_value;
@@ -416,14 +418,14 @@ module gnss_regs
 
   // PROTOCOL CHECKS
   // a served request is acknowledged at once or held by the window
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     serve |=> window_request | (ack_toggle == $past(req_toggle)));
 
   // an acknowledged request is never served again
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (ack_toggle == req_toggle) |=> ~serve | $changed(req_toggle));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     window_request & ~window_ack |=> window_request & $stable({window_write, window_index, window_wdata}));
 
 endmodule

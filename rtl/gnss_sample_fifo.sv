@@ -80,7 +80,7 @@ module gnss_sample_fifo (
   assign pop_data = memory[read_binary[1:0]];
 
   // CHECKS
-  assert property (@(posedge write_clk) disable iff (!write_rst_n || !write_enable) !(push && full));
-  assert property (@(posedge read_clk) disable iff (!read_rst_n) !(pop && !available));
+  assert property (@(posedge write_clk) disable iff (write_rst_n !== 1'b1 || !write_enable) !(push && full));
+  assert property (@(posedge read_clk) disable iff (read_rst_n !== 1'b1) !(pop && !available));
 
 endmodule

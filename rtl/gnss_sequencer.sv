@@ -223,20 +223,20 @@ module gnss_sequencer (
 
   // PROTOCOL CHECKS
   // A load never targets the buffer whose result the detector has not yet read.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wipe_waiting && detect_waiting |-> fft_load_buffer != detect_buffer);
 
   // The transform overwrites both buffers, so the detector must be finished.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fft_start |-> !detect_waiting && !wipe_waiting);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wipe_done |-> wipe_waiting);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     detect_done |-> detect_waiting);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fft_done |-> state == TRANSFORM);
 
 endmodule

@@ -778,16 +778,16 @@ module gnss_solver
   // DEPENDENCY CHECKS
   // A dependent operand meets its producer's result on the bypass seven cycles after the producer's
   // table read, and never reads a residual that an update still holds in the pipeline.
-  a_gradient_to_step: assert property (@(posedge clk) disable iff (!rst_n)
+  a_gradient_to_step: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(stage_op[0] == OP_GRADIENT && stage_last[0], 7) |-> stage_op[2] == OP_STEP);
 
-  a_step_to_update: assert property (@(posedge clk) disable iff (!rst_n)
+  a_step_to_update: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(stage_op[0] == OP_STEP, 7) |-> stage_op[2] == OP_UPDATE && stage_first[2]);
 
-  a_bypass_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bypass_fresh: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (stage_op[2] == OP_STEP || (stage_op[2] == OP_UPDATE && stage_first[2])) |-> $past(bypass_load));
 
-  a_residual_hazard: assert property (@(posedge clk) disable iff (!rst_n)
+  a_residual_hazard: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (stage_op[1] == OP_GRADIENT || stage_op[1] == OP_COST)
     |-> !((stage_op[2] == OP_UPDATE && stage_slot[2] == stage_slot[1])
        || (stage_op[3] == OP_UPDATE && stage_slot[3] == stage_slot[1])

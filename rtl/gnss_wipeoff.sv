@@ -237,6 +237,6 @@ module gnss_wipeoff
   assign point_im = FFT_WIDTH'(point_sum_im) << (FFT_WIDTH - 9);
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) wipe_start |-> !issue_valid && stage_valid == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wipe_start |-> !issue_valid && stage_valid == '0);
 
 endmodule
