@@ -12,6 +12,14 @@ set_clock_uncertainty -setup 0.522 [get_clocks axi_clk]
 set_clock_uncertainty -setup 1.831 [get_clocks fe_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# axi_clk comes from the chip's divider on a branch of its own and may reach its pin up to 0.15 ns before or
+# after clk. Paths between the two clocks carry that skew on top of the larger clock uncertainty, both ways.
+set pin_skew 0.15
+foreach {launch capture} {clk axi_clk axi_clk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {0.522 + $pin_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold [expr {0.05 + $pin_skew}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -64,8 +72,9 @@ set_input_delay {*}$sample_reference -min 0 [get_ports {fe_i* fe_q* fe_valid}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock fe_clk [get_ports fe_rst_n]
 
-# rst_n and fe_rst_n are asserted at any time and released through the reset synchronizers, so a bound of one
-# core period to every flop they reach replaces the clocked check, and hold is not checked.
+# rst_n and fe_rst_n change at any time. rst_n reaches only the first stage of its synchronizer, and fe_rst_n
+# only its own synchronizer's reset pins, so a bound of one core period replaces the clocked check, and hold is
+# not checked.
 set_max_delay -ignore_clock_latency 8.6956 -from [get_ports {rst_n fe_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fe_rst_n}]
 

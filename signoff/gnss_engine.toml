@@ -52,16 +52,23 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, so bit 0 of both responses is always 0"
 
 [[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "rst_n is sampled by the core's two-flop reset synchronizer, so that the core reset asserts and releases at a clk edge"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "fe_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_fe_reset.stage1", "u_fe_reset.stage2"]
-reason = "each reset pin is asserted at any time and released through its own domain's two-flop reset synchronizer"
+from = ["fe_rst_n"]
+to = ["u_fe_reset.stage1", "u_fe_reset.stage2"]
+reason = "fe_clk can stop, so fe_rst_n asserts at once and is released through the front end's two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.stage2", "u_fe_reset.stage2"]
-reason = "the state of each domain's reset reaches the other domain through a two-flop synchronizer, and accept logic reads only that copy"
+reason = "the core's and the front end's reset states reach each other's domain through a two-flop synchronizer, and accept logic reads only that copy"
 
 [[crossing]]
 scheme = "synchroniser"
