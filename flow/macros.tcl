@@ -91,10 +91,12 @@ require "solver channel" [expr {$capture3_y - $solver_bottom}] $pin_channel
 # WEST ARM
 # u_capture_ram0 faces up across the capture channel to u_capture_ram1. u_capture_ram2 sits back to back with
 # u_capture_ram1 and faces the north band. The FIFO sits east of u_capture_ram0 at the notch corner.
+# The arm is just high enough for three macros, the capture channel and the north band, so its pinless
+# edges stand apart by the keep-out alone.
 set arm_x [expr {$left + $edge_gap}]
-lassign [place u_capture_ram0 $arm_x [expr {$corner_y + $edge_gap}] MX] - capture0_y
+lassign [place u_capture_ram0 $arm_x [expr {$corner_y + $arm_gap}] MX] - capture0_y
 lassign [place u_capture_ram2 $arm_x [expr {$macro_limit - $capture_height}] MX] - capture2_y
-lassign [place u_capture_ram1 $arm_x [expr {$capture2_y - $abut_gap - $capture_height}] R0] - capture1_y
+lassign [place u_capture_ram1 $arm_x [expr {$capture2_y - $arm_gap - $capture_height}] R0] - capture1_y
 require "capture channel" [expr {$capture1_y - $capture0_y - $capture_height}] $pin_channel
 require "middle region" [expr {$column_x - $arm_x - $capture_width}] $pin_channel
 

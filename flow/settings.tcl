@@ -48,7 +48,12 @@ set least_row 20.0                        ;# shorter row pieces beside macros ar
 set pin_channel 80.0                      ;# least channel that a macro's pin edge faces
 set abut_gap 10.0                         ;# between macro edges without pins
 set edge_gap 10.0                         ;# pinless macro edge to core edge
-set north_band 110.0                      ;# least depth under the north edge kept free of macros
+set arm_gap 5.0                           ;# pinless edges in the west arm, the keep-out alone
+
+# Revision B gives up the top rows. The band kept free of macros is that strip and the pin channel, so
+# that the pins facing the north edge keep their channel in both revisions.
+set strip_rows 15
+set north_band 136.7
 set butterfly_channel 250.0               ;# between the two rows of the FFT cluster
 
 # PINS

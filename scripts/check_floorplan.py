@@ -16,7 +16,11 @@ UTILIZATION_ROUTED = 50.0
 # A placed design over 47.8% would then land over 50%.
 UTILIZATION_PLACED = 47.8
 PIN_CHANNEL = 80.0
-NORTH_BAND = 110.0
+ROW_HEIGHT = 3.78
+# Revision B gives up the top 15 rows. A macro whose pins face the north edge must still face 80 um of rows
+# there, so the band that revision A keeps free of macros is the pin channel and the strip together.
+STRIP_ROWS = 15
+NORTH_BAND = PIN_CHANNEL + STRIP_ROWS * ROW_HEIGHT
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYERS = {"TopMetal1"}
@@ -343,13 +347,35 @@ def check_macros(report, design, cells, box, notch, settings):
     report.check("keep-outs", faults, f"no cell within {halo} um of a macro")
 
     faults = []
-    limit = box[3] - NORTH_BAND
-    if float(settings.get("north_band", 0)) < NORTH_BAND:
+    core_top = box[3] - float(settings.get("core_margin_y", "nan"))
+    if not core_top <= box[3]:
+        faults.append("flow settings give no core_margin_y")
+        core_top = box[3]
+    limit = core_top - NORTH_BAND
+    if float(settings.get("north_band", 0)) < NORTH_BAND - 1e-6:
         faults.append(f"flow settings give a north band of {settings.get('north_band')} um")
+    if int(settings.get("strip_rows", 0)) != STRIP_ROWS:
+        faults.append(f"flow settings give a revision B strip of {settings.get('strip_rows')} rows")
     for name, macro_box in boxes.items():
         if macro_box[3] > limit + 1e-6:
             faults.append(f"{name} reaches {macro_box[3] - limit:.2f} um into the north band")
-    report.check("north band", faults, f"no macro above y = {limit:.2f} um")
+    report.check("north band", faults, f"no macro above y = {limit:.2f} um, {NORTH_BAND:.1f} um under the core's top")
+
+    # The pins that face the north edge with no macro between keep the channel in revision B too.
+    faults = []
+    strip_top = core_top - STRIP_ROWS * ROW_HEIGHT
+    narrowest = float("inf")
+    for name, macro_box in boxes.items():
+        if macros[name]["orient"] != "FS":
+            continue
+        if any(other != name and other_box[1] >= macro_box[3] and other_box[0] < macro_box[2] and macro_box[0] < other_box[2]
+               for other, other_box in boxes.items()):
+            continue
+        channel = strip_top - macro_box[3]
+        narrowest = min(narrowest, channel)
+        if channel < PIN_CHANNEL - 1e-6:
+            faults.append(f"{name} would face {channel:.2f} um of rows with its pins in revision B")
+    report.check("revision B channels", faults, f"narrowest {narrowest:.2f} um under a strip of {STRIP_ROWS} rows")
 
     faults = []
     if float(settings.get("pin_channel", 0)) < PIN_CHANNEL:
