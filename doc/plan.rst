@@ -563,11 +563,13 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
 - A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
   apart.
 - Revision B gives up the top 15 rows (56.7 um, about 9.4% of the rows), which brings the
-  routed cells from 49.6% to about 55%. The north band holds no macro to a depth of 136.7 um,
-  so that ``u_capture_ram2``'s pins still face 80 um of rows in revision B and no macro
-  moves. The west arm is 801.36 um high above the notch. Its three macros (574.02 um), the
-  capture channel and the band leave 10.64 um, so there the pinless edges stand 5 um apart and
-  5 um from the notch, which is the keep-out alone.
+  routed cells from about 50% to about 55%. A north band of at least 110 um holds no macro, so
+  that revision B moves none. Over ``u_capture_ram2``, whose pins face the north edge, the
+  band is 136.7 um deep, so that its pins still face 80 um of rows in revision B.
+- The west arm is 801.36 um high above the notch. Its three macros (574.02 um), the capture
+  channel and that band leave 10.64 um, so there the pinless edges stand about 5 um apart,
+  which is the keep-out alone. On the row grid ``u_capture_ram0`` stands one row (3.78 um)
+  above the notch and ``u_capture_ram1`` 5.22 um below ``u_capture_ram2``.
 - Macros keep R0 or MX, so that their upright Metal4 supply pins cross the Metal5 straps.
 
 Pins are placed by edge: the AXI port and the clock and reset pins on the north edge, the

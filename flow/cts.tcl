@@ -57,9 +57,15 @@ proc sinks_below {net} {
 }
 
 # The net that the root buffer of a clock's tree drives.
+# The builder can give a small tree two top buffers. One buffer in front of them then makes the single root
+# that the delay chains and taps below hang from.
 proc tree_root {port} {
   set net [[$::block findBTerm $port] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 1} {
+    delay_before [lmap iterm $loads {pin_name $iterm}] $::macro_group_buffer [centre_of $loads] ${port}_root
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
   if {[llength $loads] != 1} {
     error "$port drives [llength $loads] cells, not the one root buffer of its tree"
   }

@@ -60,6 +60,9 @@ lassign [size_of u_capture_ram0] capture_width capture_height
 lassign [size_of u_satellite_ram] satellite_width satellite_height
 set macro_limit [expr {$top - $north_band}]
 
+# A macro whose pins face the north edge keeps a pin channel under revision B's strip as well.
+set facing_limit [expr {min($macro_limit, $top - $strip_rows * $row_height - $pin_channel)}]
+
 # FFT CLUSTER
 # Two rows of three fill the lower leg, flush with its east edge. The south row faces up and the north row
 # faces down, so the butterfly sits in the channel between them. The leg's west channel is left to the
@@ -91,11 +94,11 @@ require "solver channel" [expr {$capture3_y - $solver_bottom}] $pin_channel
 # WEST ARM
 # u_capture_ram0 faces up across the capture channel to u_capture_ram1. u_capture_ram2 sits back to back with
 # u_capture_ram1 and faces the north band. The FIFO sits east of u_capture_ram0 at the notch corner.
-# The arm is just high enough for three macros, the capture channel and the north band, so its pinless
-# edges stand apart by the keep-out alone.
+# The arm is just high enough for three macros, the capture channel and the deeper band over
+# u_capture_ram2, so its pinless edges stand apart by the keep-out alone.
 set arm_x [expr {$left + $edge_gap}]
 lassign [place u_capture_ram0 $arm_x [expr {$corner_y + $arm_gap}] MX] - capture0_y
-lassign [place u_capture_ram2 $arm_x [expr {$macro_limit - $capture_height}] MX] - capture2_y
+lassign [place u_capture_ram2 $arm_x [expr {$facing_limit - $capture_height}] MX] - capture2_y
 lassign [place u_capture_ram1 $arm_x [expr {$capture2_y - $arm_gap - $capture_height}] R0] - capture1_y
 require "capture channel" [expr {$capture1_y - $capture0_y - $capture_height}] $pin_channel
 require "middle region" [expr {$column_x - $arm_x - $capture_width}] $pin_channel

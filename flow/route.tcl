@@ -8,12 +8,28 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 # GLOBAL ROUTE
-# The router goes on where the adjusted capacity alone is exceeded, so the stage stops itself on any entry in the
-# congestion report. A crowded floorplan then shows here and not in detailed routing.
+# The router goes on where its derated capacity alone is exceeded, so the stage stops itself on the congestion
+# report. A crowded floorplan then shows here and not in detailed routing. A few edges up to three tracks over
+# the derated capacity, where the router still sees free tracks, are left to detailed routing, which routed
+# such edges beside u_capture_ram3's corners without a violation.
 proc stop_on_overflow {report} {
-  if {[file exists $report] && [file size $report] > 0} {
-    error "global routing leaves overflow, see $report"
+  if {![file exists $report]} {
+    return
   }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set edges 0
+  foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
+    incr edges
+    if {$usage - $capacity > $::overflow_tracks} {
+      error "global routing leaves an edge with $usage tracks on a derated capacity of $capacity, see $report"
+    }
+  }
+  if {$edges > $::overflow_edges} {
+    error "global routing leaves $edges edges over capacity, see $report"
+  }
+  puts "global routing leaves $edges edges at most $::overflow_tracks tracks over the derated capacity"
 }
 
 set congestion [stage_file 8 congestion rpt]

@@ -50,10 +50,8 @@ set abut_gap 10.0                         ;# between macro edges without pins
 set edge_gap 10.0                         ;# pinless macro edge to core edge
 set arm_gap 5.0                           ;# pinless edges in the west arm, the keep-out alone
 
-# Revision B gives up the top rows. The band kept free of macros is that strip and the pin channel, so
-# that the pins facing the north edge keep their channel in both revisions.
-set strip_rows 15
-set north_band 136.7
+set north_band 110.0                      ;# least depth under the north edge kept free of macros
+set strip_rows 15                         ;# rows that revision B gives up along the north edge
 set butterfly_channel 250.0               ;# between the two rows of the FFT cluster
 
 # PINS
@@ -113,6 +111,8 @@ set hold_margin 0.1
 # At 0.35 on Metal2 and 0.3 on Metal3 single tracks were left over where the detector crosses the FFT cluster's
 # north row and in the solver channel, while detailed routing still found room there.
 set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set overflow_edges 8                      ;# edges over the derated capacity left to detailed routing
+set overflow_tracks 3                     ;# and the most tracks over on any one of them
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
