@@ -17,10 +17,10 @@ UTILIZATION_ROUTED = 50.0
 UTILIZATION_PLACED = 47.8
 PIN_CHANNEL = 80.0
 ROW_HEIGHT = 3.78
-# Revision B gives up the top 15 rows. A macro whose pins face the north edge must still face 80 um of rows
-# there, so the band that revision A keeps free of macros is the pin channel and the strip together.
+NORTH_BAND = 110.0
+# Revision B gives up the top 15 rows, and a macro whose pins face the north edge must still face 80 um of
+# rows there.
 STRIP_ROWS = 15
-NORTH_BAND = PIN_CHANNEL + STRIP_ROWS * ROW_HEIGHT
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYERS = {"TopMetal1"}

@@ -10,7 +10,7 @@ COMPONENTS 9 ;
     - u_fft.u_fft_ram0.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 450000 300000 ) E ;
     - u_fft.u_fft_ram1.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 550000 10000 ) FS ;
     - u_fft.u_fft_ram2.u_macro RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 550000 240000 ) N ;
-    - u_capture.u_capture_ram0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 100000 420000 ) N ;
+    - u_capture.u_capture_ram0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 100000 420000 ) FS ;
     - notch_cell sg13g2_inv_1 + PLACED ( 100000 100000 ) N ;
     - halo_cell sg13g2_inv_1 + PLACED ( 548000 203000 ) N ;
     - row_flop_1 sg13g2_sdfrbpq_1 + PLACED ( 410000 7560 ) N ;
