@@ -79,6 +79,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_fe",
+      "+test=reset_link",
       "+test=registers_race",
       "+test=registers_race +seed=2",
       "+test=prn_sweep"

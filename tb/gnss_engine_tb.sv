@@ -67,6 +67,11 @@ module gnss_engine_tb;
   localparam real   FE_PERIOD_NS          = 61.035;
   localparam real   FE_DRIVE_DELAY_NS     = 5.0;
   localparam real   RESET_HOLD_NS         = 400.0;
+  localparam real   RESET_MIN_NS          = 300.0;
+  localparam int    SEARCH_WAIT_CYCLES    = 24000;  // longer than a search of one slot, one bin and 1 ms
+  localparam int    WINDOW_ENTRY          = 50;
+  localparam logic [31:0] LONG_SOLVE_CFG  = 32'h2004_0001;  // slot 0, 16 candidates, 32 sweeps
+  localparam int    SOLVE_WAIT_CYCLES     = 200000;
 
   localparam int    FE_IDLE               = 0;
   localparam int    FE_EVERY_CYCLE        = 1;
@@ -162,15 +167,22 @@ module gnss_engine_tb;
   int          delay_limit = 0;        // random valid and ready delays, in axi_clk cycles
   int          write_ready_hold = 0;   // bready waits this long in the next write, if set
   int          read_ready_hold = 0;    // rready waits this long in the next read, if set
+  bit          ready_always = 0;       // bready and rready stay high in every cycle
   int          axi_wait_limit = 2000;  // axi_clk cycles before a transfer counts as hung
   int          write_address_count = 0;
   int          read_address_count = 0;
+  int          write_response_count = 0;   // response handshakes seen at the ports
+  int          read_response_count = 0;
+  int          power_on_accesses = 0;      // accepted addresses before the last power-on reset
   int          write_issue_cycle = 0;
   int          write_response_cycle = 0;
   int          read_response_cycle = 0;
 
   realtime     search_start_time = 0;
   realtime     search_end_time = 0;
+
+  realtime     clk_rise_time = -1.0;     // time of the last rising edge of clk
+  realtime     axi_rise_time = -1.0;     // and of axi_clk
 
   int          irq_rises = 0;
   bit          irq_hold_check = 0;
@@ -210,6 +222,10 @@ module gnss_engine_tb;
     timestamp = 32'h0;
     forever begin
       #(clk_period_ns / 2.0);
+      clk_rise_time = $realtime;
+      if (!axi_clk) begin
+        axi_rise_time = $realtime;
+      end
       clk = 1'b1;
       axi_clk = !axi_clk;
       cycle_count++;
@@ -365,7 +381,7 @@ module gnss_engine_tb;
 
       waited = 0;
       while (!write_dropped) begin
-        axi_bready = waited >= response_delay;
+        axi_bready = ready_always || waited >= response_delay;
         response_fire = axi_bready && axi_bvalid === 1'b1;
         if (response_fire) begin
           write_response = axi_bresp;
@@ -383,7 +399,7 @@ module gnss_engine_tb;
           end
         end
       end
-      axi_bready = 1'b0;
+      axi_bready = ready_always;
       write_response_cycle = cycle_count;
       if (write_judged) begin
         judge_response("write", write_address, write_dropped, write_response, write_expected_response);
@@ -433,7 +449,7 @@ module gnss_engine_tb;
 
       waited = 0;
       while (!read_dropped) begin
-        axi_rready = waited >= response_delay;
+        axi_rready = ready_always || waited >= response_delay;
         response_fire = axi_rready && axi_rvalid === 1'b1;
         if (response_fire) begin
           read_data = axi_rdata;
@@ -452,7 +468,7 @@ module gnss_engine_tb;
           end
         end
       end
-      axi_rready = 1'b0;
+      axi_rready = ready_always;
       read_response_cycle = cycle_count;
       if (read_judged) begin
         judge_response("read", read_address, read_dropped, read_response, read_expected_response);
@@ -585,12 +601,14 @@ module gnss_engine_tb;
     static logic [31:0] previous_rdata = 32'h0;
     static bit          previous_axi_reset = 1;
     static int          axi_reset_samples = 0;
+    static int          axi_reset_edges = 0;   // rising edges of axi_clk with axi_aresetn low
     static int          core_reset_samples = 0;
     static int          writes_open = 0;
     static int          reads_open = 0;
 
     forever begin
       @(posedge axi_clk);
+      axi_reset_edges = axi_aresetn ? 0 : axi_reset_edges + 1;
       #(sample_delay_ns);
       axi_reset_samples = axi_aresetn ? 0 : axi_reset_samples + 1;
       core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
@@ -607,9 +625,9 @@ module gnss_engine_tb;
         if (axi_rvalid && $isunknown({axi_rresp, axi_rdata})) begin
           fail("axi_rdata or axi_rresp is unknown while axi_rvalid is high");
         end
-        if (axi_reset_samples > 1) begin
+        if (axi_reset_edges >= 2) begin
           if ({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_rdata} !== '0) begin
-            fail("an AXI output is not low during axi_aresetn");
+            fail("an AXI output is not low from the second axi_clk edge of axi_aresetn");
           end
         end else if (axi_reset_samples == 0 && !previous_axi_reset) begin
           if (previous_bvalid && !previous_bready && (!axi_bvalid || axi_bresp !== previous_bresp)) begin
@@ -649,6 +667,8 @@ module gnss_engine_tb;
         writes_open -= (axi_bvalid && axi_bready) ? 1 : 0;
         reads_open += (axi_arvalid && axi_arready) ? 1 : 0;
         reads_open -= (axi_rvalid && axi_rready) ? 1 : 0;
+        write_response_count += (axi_bvalid && axi_bready) ? 1 : 0;
+        read_response_count += (axi_rvalid && axi_rready) ? 1 : 0;
       end
       previous_awready = axi_awready;
       previous_wready = axi_wready;
@@ -666,11 +686,11 @@ module gnss_engine_tb;
 
   initial begin
     static logic        previous_irq = 1'b0;
-    static int          core_reset_samples = 0;
+    static int          core_reset_edges = 0;   // rising edges of clk with rst_n low
     forever begin
       @(posedge clk);
+      core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
       #(sample_delay_ns);
-      core_reset_samples = rst_n ? 0 : core_reset_samples + 1;
       if (monitors_on) begin
         if ($isunknown(irq)) begin
           fail("irq is unknown");
@@ -678,14 +698,33 @@ module gnss_engine_tb;
         if (irq === 1'b1 && previous_irq !== 1'b1) begin
           irq_rises++;
         end
-        if (core_reset_samples > 2 && irq !== 1'b0) begin
-          fail("irq is high while rst_n is low");
+        if (core_reset_edges >= 2 && irq !== 1'b0) begin
+          fail("irq is not low from the second clk edge of rst_n");
         end
         if (irq_hold_check && irq !== irq_hold_value) begin
           fail($sformatf("irq changed to %b while it must hold", irq));
+          irq_hold_check = 0;
         end
       end
       previous_irq = irq;
+    end
+  end
+
+  // Outputs of registers change in the time step of their clock edge in a zero-delay simulation. A change at
+  // any other time means that a reset reached a register without a clock edge.
+  wire [40:0] axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp,
+                             axi_rdata};
+
+  always @(axi_outputs) begin
+    if (monitors_on && $realtime != axi_rise_time) begin
+      fail($sformatf("AXI outputs changed %0.3f ns after a rising edge of axi_clk (to 0x%011h)",
+                     $realtime - axi_rise_time, axi_outputs));
+    end
+  end
+
+  always @(irq) begin
+    if (monitors_on && $realtime != clk_rise_time) begin
+      fail($sformatf("irq changed %0.3f ns after a rising edge of clk", $realtime - clk_rise_time));
     end
   end
 
@@ -751,6 +790,7 @@ module gnss_engine_tb;
     fe_rst_n = 1'b1;
     axi_aresetn = 1'b1;
     rst_n = 1'b1;
+    power_on_accesses = write_address_count + read_address_count;
     clk_ticks(4);
     monitors_on = 1;
     check_register("ID after power-on", ADDR_ID, ID_VALUE);
@@ -1775,6 +1815,366 @@ module gnss_engine_tb;
     fe_mode = FE_IDLE;
   endtask
 
+  // ONE-SIDED RESETS OF THE LINK
+  // Each case starts from both resets, so that the count of accesses before the one-sided reset is known.
+  function automatic int accesses_made();
+    return write_address_count + read_address_count - power_on_accesses;
+  endfunction
+
+  // Pads the traffic with an ID read so that the next access leaves the count odd or even as asked.
+  task automatic pad_accesses(input bit odd);
+    if ((accesses_made() + 1) % 2 != int'(odd)) begin
+      check_register("ID read to set the count of accesses", ADDR_ID, ID_VALUE);
+    end
+  endtask
+
+  function automatic void check_count(input string what, input bit odd);
+    if (accesses_made() % 2 != int'(odd)) begin
+      fail($sformatf("%s: the bench made %0d accesses, expected an %s number", what, accesses_made(),
+                     odd ? "odd" : "even"));
+    end
+  endfunction
+
+  // The reset pin goes back high exactly RESET_MIN_NS after it fell, and the first access waits with its
+  // valid from that time, so that the first axi_clk edge after the release sees it. With an even count the
+  // pin falls one clk cycle later, so that the release falls in the other half of the axi_clk period.
+  function automatic void check_unaligned(input string what);
+    realtime offset;
+    offset = $realtime - clk_rise_time;
+    if (offset < 0.1 || offset > clk_period_ns - 0.1) begin
+      fail($sformatf("%s is %0.3f ns after a clk edge, too close to be unaligned", what, offset));
+    end
+  endfunction
+
+  // rst_n right after the COMMAND write that starts a search: the search must not come back.
+  task automatic core_reset_after_command(input bit odd);
+    string       when;
+    logic [31:0] data;
+    logic [31:0] pattern;
+
+    when = odd ? "after an odd count" : "after an even count";
+    power_on();
+    write_register(ADDR_SEARCH_CFG, 32'h0000_0101);
+    check_register({"STATUS before the search command ", when}, ADDR_STATUS, FE_ACTIVE);
+    pad_accesses(odd);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    check_count({"rst_n after START_SEARCH ", when}, odd);
+    if (!odd) begin
+      #(clk_period_ns);
+    end
+    rst_n = 1'b0;
+    check_unaligned("the fall of rst_n");
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    check_unaligned("the release of rst_n");
+
+    // First access from the release, then the whole register map
+    delay_limit = 0;
+    pattern = random_word();
+    if (odd) begin
+      read_expect(ADDR_TABLE_DATA_HI, data, OKAY);
+      expect_equal({"TABLE_DATA_HI read first after rst_n ", when}, data, 32'h0);
+    end else begin
+      write_register(ADDR_TABLE_DATA_HI, pattern);
+    end
+    delay_limit = 2;
+    check_register({"TABLE_INDEX after the first access after rst_n ", when}, ADDR_TABLE_INDEX, 32'h1);
+    write_register(ADDR_TABLE_INDEX, 0);
+    check_reset_values({"after rst_n ", when}, FE_ACTIVE);
+    if (!odd) begin
+      write_register(ADDR_TABLE_INDEX, 0);
+      read_register(ADDR_TABLE_DATA_LO, data);
+      check_register({"entry 0 written first after rst_n ", when}, ADDR_TABLE_DATA_HI, pattern);
+    end
+
+    // No search may start later either
+    write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
+    irq_hold_value = 1'b0;
+    irq_hold_check = 1;
+    clk_ticks(SEARCH_WAIT_CYCLES);
+    irq_hold_check = 0;
+    check_register({"STATUS long after rst_n ", when}, ADDR_STATUS, FE_ACTIVE);
+    check_register({"IRQ_STATUS long after rst_n ", when}, ADDR_IRQ_STATUS, 32'h0);
+    check_register({"BINS_DONE long after rst_n ", when}, ADDR_BINS_DONE, 32'h0);
+    note({"rst_n after START_SEARCH ", when, " done"});
+  endtask
+
+  // axi_aresetn alone: the register bank must see no access, repeated or invented.
+  task automatic axi_reset_after_accesses(input bit odd);
+    string       when;
+    logic [63:0] guard;
+    logic [63:0] entry;
+    logic [31:0] step;
+    logic [31:0] data;
+    int          index;
+
+    when = odd ? "after an odd count" : "after an even count";
+    index = odd ? 40 : 44;
+    guard = {random_word(), random_word()};
+    entry = {random_word(), random_word()};
+    step = random_word() | 32'h1;
+    power_on();
+    write_entry(index, entry);
+    write_entry(index + 1, guard);
+    write_register(ADDR_DOPPLER_STEP, step);
+    write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
+    if (odd) begin
+      write_register(ADDR_COMMAND, START_SEARCH | START_SOLVE);
+      check_irq_follows({"after COMMAND_ERROR ", when}, 1'b1);
+    end
+    write_register(ADDR_TABLE_INDEX, index);
+
+    // Odd: a window write last, even: a window read last
+    if (odd) begin
+      write_register(ADDR_TABLE_DATA_LO, ~entry[31:0]);
+      pad_accesses(odd);
+      write_register(ADDR_TABLE_DATA_HI, ~entry[63:32]);
+      entry = ~entry;
+    end else begin
+      check_register({"low half before axi_aresetn ", when}, ADDR_TABLE_DATA_LO, entry[31:0]);
+      pad_accesses(odd);
+      check_register({"high half before axi_aresetn ", when}, ADDR_TABLE_DATA_HI, entry[63:32]);
+    end
+    check_count({"axi_aresetn after a window access ", when}, odd);
+    irq_hold_value = irq;
+    irq_hold_check = 1;
+    if (!odd) begin
+      #(clk_period_ns);
+    end
+    axi_aresetn = 1'b0;
+    check_unaligned("the fall of axi_aresetn");
+    #(RESET_MIN_NS);
+    axi_aresetn = 1'b1;
+    check_unaligned("the release of axi_aresetn");
+
+    delay_limit = 0;
+    check_register({"DOPPLER_STEP read first after axi_aresetn ", when}, ADDR_DOPPLER_STEP, step);
+    delay_limit = 2;
+    check_register({"TABLE_INDEX after axi_aresetn ", when}, ADDR_TABLE_INDEX, index + 1);
+    check_register({"IRQ_STATUS after axi_aresetn ", when}, ADDR_IRQ_STATUS, odd ? COMMAND_ERROR : 32'h0);
+    check_register({"IRQ_ENABLE after axi_aresetn ", when}, ADDR_IRQ_ENABLE, ALL_EVENTS);
+    check_register({"STATUS after axi_aresetn ", when}, ADDR_STATUS, FE_ACTIVE);
+    check_register({"DOPPLER_STEP after axi_aresetn ", when}, ADDR_DOPPLER_STEP, step);
+    check_entry({"window entry after axi_aresetn ", when}, index, entry);
+    check_entry({"entry behind it after axi_aresetn ", when}, index + 1, guard);
+    check_register({"IRQ_STATUS at the end ", when}, ADDR_IRQ_STATUS, odd ? COMMAND_ERROR : 32'h0);
+    irq_hold_check = 0;
+    note({"axi_aresetn ", when, " done"});
+  endtask
+
+  // A solve of the free entries that lasts long enough to hold a window access across a reset.
+  task automatic start_long_solve(input logic [63:0] old_entry, input logic [31:0] low_half);
+    logic [31:0] status;
+    write_entry(0, random_geometry());
+    for (int part = 1; part < 4; part++) begin
+      write_entry(part, {random_word(), random_word()});
+    end
+    write_entry(WINDOW_ENTRY, old_entry);
+    write_entry(WINDOW_ENTRY + 1, ~old_entry);
+    write_register(ADDR_SOLVE_CFG, LONG_SOLVE_CFG);
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    write_register(ADDR_TABLE_DATA_LO, low_half);
+    write_register(ADDR_IRQ_ENABLE, SOLVE_DONE);
+    write_register(ADDR_COMMAND, START_SOLVE);
+    read_register(ADDR_STATUS, status);
+    if (status !== (SOLVE_BUSY | FE_ACTIVE)) begin
+      fail($sformatf("STATUS reads 0x%08h after START_SOLVE, so no window access can be held", status));
+    end
+  endtask
+
+  // axi_aresetn while a TABLE_DATA_HI write waits for the solve: the write completes once, without a
+  // response, and the first access after the release gets its own response.
+  task automatic axi_reset_in_held_write();
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    logic [31:0] step;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    int          accepted;
+    int          done_cycle;
+
+    old_entry = {random_word(), random_word()};
+    new_entry = {random_word(), random_word()};
+    step = random_word() | 32'h1;
+    power_on();
+    write_register(ADDR_DOPPLER_STEP, step);
+    start_long_solve(old_entry, new_entry[31:0]);
+    accepted = write_address_count;
+    axi_wait_limit = SOLVE_WAIT_CYCLES;
+    fork
+      axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
+      begin
+        wait (write_address_count != accepted);
+        clk_ticks(20);
+        if (irq !== 1'b0) begin
+          fail("the solve ended before axi_aresetn, so the window write was not held");
+        end
+        axi_aresetn = 1'b0;
+        #(RESET_MIN_NS);
+        axi_aresetn = 1'b1;
+      end
+    join
+    if (!dropped) begin
+      fail($sformatf("a held window write cut off by axi_aresetn got response %b", response));
+    end
+
+    // First access from the release, while the solve still runs
+    if (irq !== 1'b0) begin
+      fail("the solve ended before the release of axi_aresetn");
+    end
+    delay_limit = 0;
+    axi_read_raw(ADDR_DOPPLER_STEP, data, response, dropped);
+    delay_limit = 2;
+    if (dropped || response !== OKAY || data !== step) begin
+      fail($sformatf("DOPPLER_STEP read first after axi_aresetn in a held write: response %b, data 0x%08h, expected OKAY and 0x%08h",
+                     response, data, step));
+    end
+    wait_for_irq("the solve across axi_aresetn", SOLVE_WAIT_CYCLES, done_cycle);
+    note($sformatf("first read after axi_aresetn answered at cycle %0d, the solve ended at cycle %0d",
+                   read_response_cycle, done_cycle));
+    axi_wait_limit = 2000;
+    check_register("IRQ_STATUS after a solve across axi_aresetn", ADDR_IRQ_STATUS, SOLVE_DONE);
+    check_register("TABLE_INDEX after a held write cut off by axi_aresetn", ADDR_TABLE_INDEX, WINDOW_ENTRY + 1);
+    check_entry("held write cut off by axi_aresetn", WINDOW_ENTRY, new_entry);
+    check_entry("entry behind a held write cut off by axi_aresetn", WINDOW_ENTRY + 1, ~old_entry);
+    note("axi_aresetn in a held window write done");
+  endtask
+
+  // rst_n while a window access waits for the solve: the transfer completes with SLVERR.
+  task automatic core_reset_in_held_access(input bit write);
+    string       what;
+    logic [63:0] old_entry;
+    logic [63:0] new_entry;
+    logic [63:0] entry;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    int          accepted;
+
+    what = write ? "a held window write" : "a held window read";
+    old_entry = {random_word(), random_word()};
+    new_entry = {random_word(), random_word()};
+    power_on();
+    start_long_solve(old_entry, new_entry[31:0]);
+    accepted = write_address_count + read_address_count;
+    axi_wait_limit = SOLVE_WAIT_CYCLES;
+    fork
+      if (write) begin
+        axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
+      end else begin
+        axi_read_raw(ADDR_TABLE_DATA_LO, data, response, dropped);
+      end
+      begin
+        wait (write_address_count + read_address_count != accepted);
+        clk_ticks(20);
+        if (irq !== 1'b0) begin
+          fail($sformatf("the solve ended before rst_n, so %s was not held", what));
+        end
+        rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+      end
+    join
+    axi_wait_limit = 2000;
+    if (dropped || response !== SLVERR || (!write && data !== 32'h0)) begin
+      fail($sformatf("%s at rst_n ended with response %b%s, expected SLVERR", what, response,
+                     write ? "" : $sformatf(" and data 0x%08h", data)));
+    end
+
+    check_reset_values({"after rst_n in ", what}, FE_ACTIVE);
+    read_entry(WINDOW_ENTRY, entry);
+    if (entry !== old_entry && !(write && entry === new_entry)) begin
+      fail($sformatf("entry %0d is 0x%016h after rst_n in %s", WINDOW_ENTRY, entry, what));
+    end
+    check_entry({"entry behind it after rst_n in ", what}, WINDOW_ENTRY + 1, ~old_entry);
+    note({"rst_n in ", what, " done"});
+  endtask
+
+  // RESET ASSERTION AT THE PORTS
+  // Each reset pin falls 40% of its own period after an edge. The output must hold through the first edge
+  // after the fall and change at the second.
+  task automatic check_core_reset_timing();
+    power_on();
+    write_register(ADDR_IRQ_ENABLE, COMMAND_ERROR);
+    write_register(ADDR_COMMAND, START_SEARCH | START_SOLVE);
+    check_irq_follows("before rst_n between edges", 1'b1);
+    @(posedge clk);
+    #(0.4 * clk_period_ns);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(sample_delay_ns);
+    if (irq !== 1'b1) begin
+      fail("irq fell before the second clk edge after rst_n fell");
+    end
+    @(posedge clk);
+    #(sample_delay_ns);
+    if (irq !== 1'b0) begin
+      fail("irq did not fall at the second clk edge after rst_n fell");
+    end
+    #(RESET_MIN_NS);
+    axi_tick();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic check_axi_reset_timing(input bit write);
+    string       what;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+
+    what = write ? "axi_bvalid" : "axi_rvalid";
+    write_ready_hold = 60;
+    read_ready_hold = 60;
+    fork
+      if (write) begin
+        axi_write_raw(ADDR_DOPPLER_STEP, random_word(), 4'hF, response, dropped);
+      end else begin
+        axi_read_raw(ADDR_ID, data, response, dropped);
+      end
+      begin
+        wait ((write ? axi_bvalid : axi_rvalid) === 1'b1);
+        @(posedge axi_clk);
+        #(0.8 * clk_period_ns);
+        axi_aresetn = 1'b0;
+        @(posedge axi_clk);
+        #(sample_delay_ns);
+        if ((write ? axi_bvalid : axi_rvalid) !== 1'b1) begin
+          fail($sformatf("%s fell before the second axi_clk edge after axi_aresetn fell", what));
+        end
+        @(posedge axi_clk);
+        #(sample_delay_ns);
+        if ((write ? axi_bvalid : axi_rvalid) !== 1'b0) begin
+          fail($sformatf("%s did not fall at the second axi_clk edge after axi_aresetn fell", what));
+        end
+      end
+    join
+    write_ready_hold = 0;
+    read_ready_hold = 0;
+    if (!dropped) begin
+      fail($sformatf("a response held in %s was still taken after axi_aresetn", what));
+    end
+    #(RESET_MIN_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    check_register({"ID after axi_aresetn with ", what, " held"}, ADDR_ID, ID_VALUE);
+  endtask
+
+  task automatic run_reset_link();
+    watchdog_cycles = 300000;
+    delay_limit = 2;
+    core_reset_after_command(1);
+    core_reset_after_command(0);
+    axi_reset_after_accesses(1);
+    axi_reset_after_accesses(0);
+    axi_reset_in_held_write();
+    core_reset_in_held_access(1);
+    core_reset_in_held_access(0);
+    check_core_reset_timing();
+    check_axi_reset_timing(1);
+    check_axi_reset_timing(0);
+  endtask
+
   function automatic logic [31:0] search_cfg_stored(input logic [31:0] written);
     logic [3:0] slots;
     logic [4:0] bin_total;
@@ -1848,6 +2248,76 @@ module gnss_engine_tb;
     #(RESET_HOLD_NS);
     fe_rst_n = 1'b1;
     clk_ticks(20);
+    delay_limit = 3;
+  endtask
+
+  // Ready held high, as a master may: every accepted address must give exactly one response handshake.
+  task automatic check_ready_held_high();
+    logic [11:0] targets [4];
+    logic [31:0] masks [4];
+    logic [31:0] shadow [4];
+    logic [31:0] value;
+    logic [31:0] data;
+    int          target;
+    int          other;
+    int          addresses;
+    int          responses;
+    int          transfers;
+
+    targets = '{ADDR_DOPPLER_START, ADDR_DOPPLER_STEP, ADDR_PRN_LIST0, ADDR_TABLE_INDEX};
+    masks = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h1F1F_1F1F, 32'h0000_003F};
+    ready_always = 1;
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+    addresses = write_address_count + read_address_count;
+    responses = write_response_count + read_response_count;
+    foreach (targets[index]) begin
+      shadow[index] = random_word();
+      write_register(targets[index], shadow[index]);
+      shadow[index] &= masks[index];
+    end
+
+    // Random mix, with stretches of zero valid delay
+    for (int step = 0; step < 48; step++) begin
+      delay_limit = (step % 12 < 6) ? 0 : 3;
+      target = random_below(4);
+      other = (target + 1 + random_below(3)) % 4;
+      value = random_word();
+      case (random_below(6))
+        0, 1: begin
+          write_register(targets[target], value);
+          shadow[target] = value & masks[target];
+        end
+        2: check_register("read with ready held high", targets[target], shadow[target]);
+        3: begin
+          fork
+            write_register(targets[target], value);
+            check_register("read beside a write with ready held high", targets[other], shadow[other]);
+          join
+          shadow[target] = value & masks[target];
+        end
+        4: begin
+          write_expect(12'h050, value, 4'hF, SLVERR);
+          read_expect(12'h0E0, data, SLVERR);
+          expect_equal("unmapped read with ready held high", data, 32'h0);
+        end
+        default: check_register("ID with ready held high", ADDR_ID, ID_VALUE);
+      endcase
+    end
+    foreach (targets[index]) begin
+      check_register("register after the ready-high traffic", targets[index], shadow[index]);
+    end
+
+    clk_ticks(8);
+    transfers = write_address_count + read_address_count - addresses;
+    if (write_response_count + read_response_count - responses != transfers) begin
+      fail($sformatf("%0d response handshakes for %0d accepted addresses with ready held high",
+                     write_response_count + read_response_count - responses, transfers));
+    end
+    note($sformatf("%0d transfers with ready held high", transfers));
+    ready_always = 0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
     delay_limit = 3;
   endtask
 
@@ -2012,6 +2482,7 @@ module gnss_engine_tb;
     check_register("TABLE_INDEX wraps after a read", ADDR_TABLE_INDEX, 0);
     check_entry("entry 63", 63, 64'h0);
     delay_limit = 3;
+    check_ready_held_high();
 
     // Commands that are refused, and a trigger while TRIGGER_ENABLE is clear
     write_register(ADDR_CTRL, 32'h0);
@@ -2208,6 +2679,7 @@ module gnss_engine_tb;
       "reset_core":      run_reset_core();
       "reset_axi":       run_reset_axi();
       "reset_fe":        run_reset_fe();
+      "reset_link":      run_reset_link();
       "registers_race":  run_registers_race();
       "prn_sweep":       run_prn_sweep();
       default: begin
