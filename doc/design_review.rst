@@ -7,6 +7,10 @@ below came with a failing case worked through the plan with the kit's LEF and Li
 figures. The plan carries every fix. The last column names the test or run that covers the
 finding, and the status of that test is kept in the README's table of results.
 
+A second reading of the plan and the statement of work, after the first full pass, found D14
+to D18. Each case was first run on the design as it then stood (commit 92ec094, layout r05),
+and the last column gives that result beside the test that now covers the case.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -54,8 +58,10 @@ finding, and the status of that test is kept in the README's table of results.
      - A reset asserted asynchronously can cut the AXI handshake or an SRAM write in half,
        and a raw reset read by another domain's accept logic can lose a transfer.
      - high
-     - Each reset's state reaches other domains through a two-flop synchronizer. Request,
-       address and SRAM pin registers are cleared at a clock edge.
+     - Each reset's state reaches other domains through a two-flop synchronizer, and since
+       D15 the AXI slave's through the link flags. Request, address and SRAM pin registers
+       are cleared at a clock edge, and since D18 the ``clk`` and ``axi_clk`` resets assert
+       at an edge too.
      - Bench runs ``reset_core``, ``reset_axi`` and ``reset_fe``: each reset alone in
        mid-traffic, and an access in the first cycle after it ends.
    * - D6
@@ -114,3 +120,61 @@ finding, and the status of that test is kept in the README's table of results.
      - No change. The ceiling allows for synthesis settings. The specified size is held by
        ``FFT_WIDTH`` and by the placed cell count reported against 31,000.
      - The placed cell count in runs/ from the first synthesis on.
+   * - D14
+     - With ``axi_bready`` and ``axi_rready`` registered at the pin, a master that holds them
+       high sees every response twice, because the valid register learns of the handshake a
+       cycle late. A master that raises ready for one cycle does not show it.
+     - high
+     - Already in the design: both readies act on the valid registers through one gate, an
+       exception to the pin rule that doc/interface.rst states. No change.
+     - Bench run ``registers_race`` (both seeds): about 80 transfers with both readies high in
+       every cycle, one response handshake for each accepted address. Passed on 92ec094.
+       Fails on a slave that learns of the handshake late (163 handshakes for 81 addresses).
+   * - D15
+     - A reset of one side of the toggle handshake alone can leave the two toggles unequal,
+       so the other side repeats the last access or serves one that nobody sent.
+     - high
+     - At the specified reset length the design already cleared both toggles, through
+       synchronized reset copies. It still depended on that length, and after
+       ``axi_aresetn`` the bank could serve a read of address 0 before its copy of the AXI
+       reset arrived, which no port shows. The copies are replaced by two link flags
+       (doc/plan.rst, AXI slave to register bank): each side holds its toggle at 0 until the
+       other is ready.
+     - Bench run ``reset_link``: each reset alone, held 300 ns, right after the search
+       command and across a held window access, after odd and even access counts, then the
+       first access and the whole register map. Passed on 92ec094. Each case fails on its
+       own planted fault.
+   * - D16
+     - ``axi_clk`` reaches its pin through its own chip-level branch, but the block was timed
+       with both clocks at time 0. A skew of 150 ps would fail a zero-slack hold path
+       between the two clocks at any frequency, and chip-level timing with the block's
+       Liberty model cannot see that path.
+     - medium
+     - The integration notes allow 150 ps of skew between the two pins either way, and the
+       constraints add it to the setup and hold uncertainty of every path between the two
+       clocks, in both directions.
+     - Sign-off timing in ``func`` with the skew. On the r05 layout it gave hold +0.033 ns
+       (without it +0.040), so the layout already met it. r06 is signed off with it.
+   * - D17
+     - Revision B removes about 15 rows (56.7 um) from a 110 um north band, which leaves
+       ``u_capture_ram2``'s north-facing pins about 54 um of rows, under the 80 um channel
+       rule. Revision A passes first, and moving the macro later means a new floorplan.
+     - medium
+     - The band over ``u_capture_ram2`` is 136.7 um (the channel and the strip). The west
+       arm's pinless gaps shrink to the keep-out to make room. Revision B is not built yet, so
+       its strip of 15 rows is fixed in doc/plan.rst.
+     - The floorplan check's items ``north band`` and ``revision B channels``, in CI. On r05's
+       placement the second failed with 54.36 um. r06 keeps 80.82 um.
+   * - D18
+     - With resets asserted at once, the AXI slave's state registers clear mid-cycle while
+       its request and address registers, which ``clk`` samples without a synchronizer, are
+       cleared only at the next edge. Their inputs then change inside the setup window. The
+       same holds for SRAM enables and addresses under ``rst_n``.
+     - high
+     - ``rst_n`` and ``axi_aresetn`` are sampled by their synchronizers and act at a clock
+       edge when asserted too, so every register of ``clk`` and ``axi_clk`` changes only just
+       after an edge. ``fe_rst_n`` still acts at once, because ``fe_clk`` can stop.
+     - Bench run ``reset_link`` drops each pin between edges and checks that ``irq`` and the
+       AXI outputs hold until the second edge, and a monitor in every run fails on any
+       output change away from a clock edge. Failed on 92ec094 (``irq`` changed 3.478 ns
+       after a ``clk`` edge). Zero-delay simulation cannot show metastability itself.
