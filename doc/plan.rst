@@ -519,7 +519,8 @@ RTL freeze
 
 The RTL is frozen from the first full pass on (r04). Its runs called for no RTL change. A
 later change needs a reason from a report, a review or a failing test, and from the freeze
-on coverage runs in CI.
+on coverage runs in CI. The second review (findings D15 and D18) changed the AXI slave, the
+register bank and the reset synchronizers, and the freeze holds again from r06 on.
 
 Floorplan
 ---------

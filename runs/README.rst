@@ -78,6 +78,17 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 0 (deck), 7 (router, notch pins)
      - 703,641
      - 49.6%
+   * - r06 second review, sign-off
+     - 43f59b3
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 46,465 placed
+     - +1.047
+     - 0
+     - +0.038
+     - 6 edges over the derated capacity, free tracks
+     - 0 (deck), 7 (router, notch pins)
+     - 708,394
+     - 49.7%
 
 Records of the runs that decided something:
 
@@ -85,3 +96,4 @@ Records of the runs that decided something:
 - r02_r03_placement.rst
 - r04_first_full_pass.rst
 - r05_frozen_outline.rst
+- r06_second_review.rst
