@@ -54,7 +54,7 @@ Clocks and resets
 - ``fe_clk`` (16.384 MHz) is asynchronous to both and crosses through a FIFO.
 - Inside the block each clock reaches its registers about 2.1 ns after the pin at the slow
   corner and 0.9 ns at the fast corner. ``axi_clk`` and ``fe_clk`` are delayed at their roots
-  to meet ``clk``'s arrival. The SRAM clock pins are tapped 0.82 to 0.96 ns ahead of the
+  to meet ``clk``'s arrival. The SRAM clock pins are tapped 0.76 to 0.98 ns ahead of the
   registers.
 - Each reset is active low and is held low for at least 300 ns. ``rst_n`` and
   ``axi_aresetn`` are synchronized inside the block on both edges, so ``clk`` and ``axi_clk``
