@@ -123,5 +123,8 @@ the routed netlist, the four-state reset run, the routed floorplan check, the cl
 (SRAM taps 0.76 to 0.98 ns ahead at the slow corner), the hand-off views with their check,
 and the strict antenna deck with no marker (7 on its planted fault).
 
-Not run: revision B, density rules and fill, and a clean-clone ``make signoff`` of this
-commit.
+``make signoff`` then ran from a clean clone of commit cac578b, which rebuilt the layout from
+synthesis and signed it off in 31.5 minutes: ``SIGNOFF PASS gnss_engine: 30 passed``, with
+``record`` 18 of 18 against the figures above, and every own check of the target passed.
+
+Not run: revision B, density rules and fill.
