@@ -64,3 +64,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_bin_cycles"
 max = 11500
+
+# Outline frozen for 50% utilization of the rows: 2,368.80 x 1,481.76 um bounding box.
+[[goal]]
+figure = "die_area_um2"
+max = 3510000
