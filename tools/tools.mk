@@ -8,6 +8,7 @@ DESIGN := gnss_engine
 PYTHON ?= python3
 THREADS ?= 8
 comma := ,
+FLOW_COMMON := flow/settings.tcl flow/wire_rc.tcl
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
@@ -56,38 +57,46 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
+# The same synthesis with the modules kept, for the size of each unit.
+UNIT_DIR := $(BUILD_DIR)/$(DESIGN)/synth_units
+.PHONY: synth-units
+synth-units: $(SYNTH_DIR)/inputs
+	@mkdir -p $(UNIT_DIR)
+	$(SYNTH) tools/synth_unit.tcl $(UNIT_DIR) $(DESIGN) $(FUNC_SDC) $(addprefix +incdir+,$(RTL_INCLUDES)) \
+	  $(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_DIR)/synth.log; exit 1; }
+
 # LAYOUT STAGES
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 PNR_RUN = $(PNR) -exit flow/$(1).tcl > $(STAGE_DIR)/$(1).log 2>&1 || { tail -30 $(STAGE_DIR)/$(1).log; exit 1; }
 
-$(STAGE_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN).v flow/settings.tcl flow/floorplan.tcl $(FUNC_SDC) FORCE
+$(STAGE_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl $(FUNC_SDC) FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/1_floorplan.odb: $(STAGE_DIR)/1_floorplan.inputs
 	SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(call PNR_RUN,floorplan)
 
-$(STAGE_DIR)/2_macros.inputs: $(STAGE_DIR)/1_floorplan.odb flow/settings.tcl flow/macros.tcl FORCE
+$(STAGE_DIR)/2_macros.inputs: $(STAGE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/macros.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/2_macros.odb: $(STAGE_DIR)/2_macros.inputs
 	$(call PNR_RUN,macros)
 
-$(STAGE_DIR)/3_pins.inputs: $(STAGE_DIR)/2_macros.odb flow/settings.tcl flow/pins.tcl FORCE
+$(STAGE_DIR)/3_pins.inputs: $(STAGE_DIR)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/3_pins.odb: $(STAGE_DIR)/3_pins.inputs
 	$(call PNR_RUN,pins)
 
-$(STAGE_DIR)/4_scan_swap.inputs: $(STAGE_DIR)/3_pins.odb flow/settings.tcl flow/scan_swap.tcl FORCE
+$(STAGE_DIR)/4_scan_swap.inputs: $(STAGE_DIR)/3_pins.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/4_scan_swap.odb: $(STAGE_DIR)/4_scan_swap.inputs
 	$(call PNR_RUN,scan_swap)
 
-$(STAGE_DIR)/5_pdn.inputs: $(STAGE_DIR)/4_scan_swap.odb flow/settings.tcl flow/pdn.tcl FORCE
+$(STAGE_DIR)/5_pdn.inputs: $(STAGE_DIR)/4_scan_swap.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/5_pdn.odb: $(STAGE_DIR)/5_pdn.inputs
 	$(call PNR_RUN,pdn)
 
 SCAN_STITCH ?= 1
 export SCAN_STITCH
-$(STAGE_DIR)/6_place.inputs: $(STAGE_DIR)/5_pdn.odb flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl FORCE
+$(STAGE_DIR)/6_place.inputs: $(STAGE_DIR)/5_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs,,stitch $(SCAN_STITCH))
 $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/6_place.def $(STAGE_DIR)/6_place.v &: $(STAGE_DIR)/6_place.inputs
 	$(call PNR_RUN,place)
@@ -102,29 +111,36 @@ place: $(STAGE_DIR)/6_place.def
 SDC_INPUTS := $(FUNC_SDC) /opt/signoff/sdc.tcl
 FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach size,512x64 512x32 64x64,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_fast_1p32V_m55C.lib)
-LIB_INPUTS := $(CELL_LIB) $(MACRO_LIBS) $(FAST_LIBS)
+LAYOUT_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
+LIB_INPUTS := $(CELL_LIB) $(MACRO_LIBS) $(FAST_LIBS) $(LAYOUT_CELL_LIBS)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-$(STAGE_DIR)/7_cts.inputs: $(STAGE_DIR)/6_place.odb flow/settings.tcl flow/cts.tcl $(SDC_INPUTS) FORCE
+$(STAGE_DIR)/7_cts.inputs: $(STAGE_DIR)/6_place.odb $(FLOW_COMMON) flow/cts.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS))
 $(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/7_cts.inputs
 	$(call PNR_RUN,cts)
 	@grep -h "ahead of the registers\|delay buffers" $(STAGE_DIR)/cts.log
 	@head -3 $(STAGE_DIR)/7_cts_timing.txt
 
-$(STAGE_DIR)/8_route.inputs: $(STAGE_DIR)/7_cts.odb flow/settings.tcl flow/route.tcl $(SDC_INPUTS) FORCE
+$(STAGE_DIR)/8_route.inputs: $(STAGE_DIR)/7_cts.odb $(FLOW_COMMON) flow/route.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS))
 $(STAGE_DIR)/8_route.odb: $(STAGE_DIR)/8_route.inputs
 	$(call PNR_RUN,route)
 	@grep -h "GRT-9010\|DRT-9910\|ANT-0002" $(STAGE_DIR)/route.log | tail -3
 
-$(STAGE_DIR)/9_eco.inputs: $(STAGE_DIR)/8_route.odb flow/settings.tcl flow/eco.tcl $(SDC_INPUTS) FORCE
+$(STAGE_DIR)/9_eco.inputs: $(STAGE_DIR)/8_route.odb $(FLOW_COMMON) flow/eco.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
 $(STAGE_DIR)/9_eco.odb: $(STAGE_DIR)/9_eco.inputs
 	$(call PNR_RUN,eco)
 	@cat $(STAGE_DIR)/9_eco_timing.txt | grep -v "^$$"
 
-$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/9_eco.odb flow/settings.tcl flow/finish.tcl $(SDC_INPUTS) FORCE
+$(STAGE_DIR)/10_shift.inputs: $(STAGE_DIR)/9_eco.odb $(FLOW_COMMON) flow/eco.tcl $(SDC_INPUTS) $(SHIFT_SDC) FORCE
+	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
+$(STAGE_DIR)/10_shift.odb: $(STAGE_DIR)/10_shift.inputs
+	ECO_MODE=shift $(PNR) -exit flow/eco.tcl > $(STAGE_DIR)/eco_shift.log 2>&1 || { tail -30 $(STAGE_DIR)/eco_shift.log; exit 1; }
+	@cat $(STAGE_DIR)/10_shift_timing.txt | grep -v "^$$"
+
+$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/10_shift.odb $(FLOW_COMMON) flow/finish.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/final.inputs
 	$(call PNR_RUN,finish)
@@ -135,7 +151,7 @@ $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def scripts/merge_gds.py
 
 cts: $(STAGE_DIR)/7_cts.odb
 route: $(STAGE_DIR)/8_route.odb
-eco: $(STAGE_DIR)/9_eco.odb
+eco: $(STAGE_DIR)/10_shift.odb
 finish: $(STAGE_DIR)/final.def
 gds: $(STAGE_DIR)/final.gds
 
@@ -147,6 +163,20 @@ clock-report: $(STAGE_DIR)/final.odb
 
 check-routed: $(STAGE_DIR)/final.def
 	$(PYTHON) scripts/check_floorplan.py --stage routed --chains $(STAGE_DIR)/final.def
+
+# FLOW TIMING BY MODE AND CORNER
+# The routed layout timed the way sign-off times it, one mode and one corner a session, for the correlation
+# table of the run record.
+CORNER_REPORTS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(STAGE_DIR)/corners/$(mode)_$(corner).txt))
+
+$(STAGE_DIR)/corners/%.txt: $(STAGE_DIR)/final.odb flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC) $(SHIFT_SDC) $(SDC_INPUTS)
+	@mkdir -p $(dir $@)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(PNR) -exit flow/corners.tcl \
+	  > $(STAGE_DIR)/corners/$*.log 2>&1 || { tail -20 $(STAGE_DIR)/corners/$*.log; exit 1; }
+
+.PHONY: corners
+corners: $(CORNER_REPORTS)
+	@cat $^
 
 # HAND-OFF VIEWS
 # Each corner's timing view and parasitics come from a session with that corner alone. The timing views read a
@@ -165,12 +195,12 @@ $(VIEW_SDC): $(FUNC_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@ || { echo "$@ still sets a driving cell"; rm $@; exit 1; }
 
-$(BLOCK_VIEW_FILES) &: $(STAGE_DIR)/final.odb flow/settings.tcl flow/views.tcl $(SDC_INPUTS)
+$(BLOCK_VIEW_FILES) &: $(STAGE_DIR)/final.odb $(FLOW_COMMON) flow/views.tcl $(SDC_INPUTS)
 	@mkdir -p $(VIEWS_DIR)
 	BLOCK_VIEWS=1 $(PNR) -exit flow/views.tcl > $(STAGE_DIR)/views_block.log 2>&1 \
 	  || { tail -20 $(STAGE_DIR)/views_block.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAGE_DIR)/final.odb $(VIEW_SDC) flow/settings.tcl flow/views.tcl \
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAGE_DIR)/final.odb $(VIEW_SDC) $(FLOW_COMMON) flow/views.tcl \
   $(SDC_INPUTS)
 	CORNER=$* $(PNR) -exit flow/views.tcl > $(STAGE_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(STAGE_DIR)/views_$*.log; exit 1; }

@@ -1,0 +1,57 @@
+lassign $argv out_dir top sdc
+set sources {}
+set includes {}
+foreach word [lrange $argv 3 end] {
+  if {[string match +incdir+* $word]} {
+    lappend includes [string range $word 8 end]
+  } else {
+    lappend sources $word
+  }
+}
+if {![llength $sources]} {
+  puts stderr "usage: synth_unit.tcl OUT_DIR TOP SDC \[+incdir+DIR ..\] RTL_FILES.."
+  exit 2
+}
+file mkdir $out_dir
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach memory {512x64 512x32 64x64} {
+  read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${memory}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -library $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach memory {512x64 512x32 64x64} {
+  read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${memory}_c2_bm_bist.lef
+}
+set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_fill* sg13g2_decap* sg13g2_antennanp}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+
+# HIERARCHY
+# The design is optimized as a whole, as in synth.tcl, and its cells are then sorted into the modules of the
+# RTL. The netlist matched the flat one in every cell but for about 290 sg13g2_buf_1 at module borders.
+set_keep_hierarchy -all -across
+
+# DESIGN
+set rtl_options [list -top $top]
+foreach folder $includes {
+  lappend rtl_options -include $folder
+}
+read_rtl {*}$rtl_options {*}$sources
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -no_loops
+set_clock_gating -off
+read_sdc -read_dir /opt/signoff $sdc
+
+# BUILD
+synthesize
+
+# RESULTS
+write_netlist $out_dir/$top.v
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells_by_module.txt
+report_results
