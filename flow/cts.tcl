@@ -18,8 +18,8 @@ proc driver_of {net} {
 # Midway between early and late arrival of the rising clock edge at a pin, at the slow corner.
 proc latency {pin} {
   with_output_to_variable text {report_arrival -scene slow [get_pins $pin]}
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock edge at $pin"
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising clock edge at $pin: $text"
   }
   return [expr {($early + $late) / 2}]
 }
@@ -57,20 +57,25 @@ proc sinks_below {net} {
 }
 
 # The net that the root buffer of a clock's tree drives.
-# The builder can give a small tree two top buffers. One buffer in front of them then makes the single root
-# that the delay chains and taps below hang from.
+# The builder can give a small tree two top buffers, or an inverter at the top. One buffer in front of them
+# then makes the single root, in the port's own phase, that the delay chains and taps below hang from.
 proc tree_root {port} {
   set net [[$::block findBTerm $port] getNet]
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] > 1} {
+  set inverted [expr {[llength $loads] == 1 && ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+  if {[llength $loads] > 1 || $inverted} {
     delay_before [lmap iterm $loads {pin_name $iterm}] $::macro_group_buffer [centre_of $loads] ${port}_root
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   }
   if {[llength $loads] != 1} {
     error "$port drives [llength $loads] cells, not the one root buffer of its tree"
   }
-  set root [lindex $loads 0]
-  return [[[$root getInst] findITerm X] getNet]
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "the root cell of $port has no output"
 }
 
 proc load_pins {net} {

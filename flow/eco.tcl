@@ -1,5 +1,17 @@
 source flow/settings.tcl
-load_corners 8 route
+
+# MODE
+# Sign-off times the shift mode on its own constraints, whose port budgets refer to other clock pins than the
+# functional ones. Its hold is repaired in a second round, on the functional round's result.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode eq "func"} {
+  set stage {9 eco}
+  load_corners 8 route
+} else {
+  set stage {10 shift}
+  load_corners 9 eco 1 constraints/$design.shift.sdc
+}
+set number [lindex $stage 0]
 
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
@@ -34,14 +46,8 @@ proc report_state {title report} {
 }
 
 # EXTRACTED TIMING
-proc extract {name} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef [stage_file 9 $name spef]
-  read_spef [stage_file 9 $name spef]
-}
-
-extract routed
-set report [open [stage_file 9 eco_timing txt] w]
+extract_corners [stage_file $number routed spef]
+set report [open [stage_file $number {*}[lrange $stage 1 end]_timing txt] w]
 report_state "routed, extracted" $report
 
 # REPAIR
@@ -49,8 +55,10 @@ report_state "routed, extracted" $report
 # changed are taken out, and those nets are routed again around the rest.
 set before [pin_places]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {$mode eq "func"} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 set changed 0
@@ -66,12 +74,12 @@ puts "ECO: $changed nets to route again"
 global_route -end_incremental
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 global_connect
-detailed_route -output_drc [stage_file 9 eco_drc rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc [stage_file $number [lindex $stage 1]_drc rpt] -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
 check_antennas
 
 # RESULT
-extract eco
+extract_corners [stage_file $number [lindex $stage 1] spef]
 report_state "after the ECO, extracted" $report
 close $report
 
-save_stage 9 eco
+save_stage {*}$stage

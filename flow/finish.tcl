@@ -1,5 +1,5 @@
 source flow/settings.tcl
-load_corners 9 eco
+load_corners 10 shift
 
 # FILL
 # Plain fill cells only, since the decap cells break the kit's Metal1 spacing rule.
@@ -13,9 +13,7 @@ write_def $stage_dir/final.def
 write_verilog $stage_dir/final.v
 write_verilog -include_pwr_gnd $stage_dir/final_power.v
 
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+extract_corners $stage_dir/final.spef
 set report $stage_dir/final_timing.txt
 report_worst_slack -max -digits 3 > $report
 report_tns -digits 3 >> $report

@@ -11,19 +11,27 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach memory $memories {
-  lappend slow_libs $kit/sg13g2_sram/lib/${memory}_slow_1p08V_125C.lib
+# LIBERTY
+# Layout stages and reports time the cells with the Liberty files that sign-off reads, the flow platform's. The
+# kit's own cell library is a later revision whose tables read up to 0.3 ns slower, so with it the flow's repair
+# disagreed with sign-off. Synthesis keeps the kit's files. The SRAM views are the kit's, which give their
+# output pins' capacitance limit in the library's unit.
+proc corner_libs {corner} {
+  set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib]
+  set memory_corner [string map {m40C m55C} $corner]
+  foreach memory $::memories {
+    lappend libs $::kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+  return $libs
 }
 
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach memory $memories {
-  lappend fast_libs $kit/sg13g2_sram/lib/${memory}_fast_1p32V_m55C.lib
-}
+set slow_libs [corner_libs slow_1p08V_125C]
+set typ_libs [corner_libs typ_1p20V_25C]
+set fast_libs [corner_libs fast_1p32V_m40C]
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-# Wire values fitted to the kit's extraction rules, from the kit's own flow platform.
+# Capacitance fitted to the extraction rules by the kit's flow platform, read by flow/wire_rc.tcl.
 set wire_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
@@ -128,12 +136,12 @@ proc load_stage {number name} {
   }
   read_db [stage_file $number $name]
   read_sdc $::func_sdc
-  source $::wire_rc_script
+  source flow/wire_rc.tcl
   set_thread_count $::threads
 }
 
 # From the clock tree on, every stage is timed at the slow and the fast corner, with the tree propagated.
-proc load_corners {number name {tree_built 1}} {
+proc load_corners {number name {tree_built 1} {sdc ""}} {
   define_corners slow fast
   foreach lib $::slow_libs {
     read_liberty -corner slow $lib
@@ -143,9 +151,43 @@ proc load_corners {number name {tree_built 1}} {
   }
   read_db [stage_file $number $name]
   set ::clock_tree_built $tree_built
-  read_sdc $::func_sdc
-  source $::wire_rc_script
+  read_sdc [expr {$sdc eq "" ? $::func_sdc : $sdc}]
+  source flow/wire_rc.tcl
   set_thread_count $::threads
+}
+
+# EXTRACTION
+# The kit's extraction rules are nominal. Each corner reads a copy of the parasitics with its capacitance scaled
+# by the spread of the kit's other rule sets, as the sign-off extraction does.
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_parasitics {spef corners {prefix ""}} {
+  if {$prefix eq ""} {
+    set prefix [file rootname $spef]
+  }
+  set handle [open $spef]
+  set text [read $handle]
+  close $handle
+  foreach corner $corners {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::corner_capacitance $corner] PF" scaled]} {
+      error "no capacitance unit in $spef"
+    }
+    set copy ${prefix}_$corner.spef
+    set handle [open $copy w]
+    puts -nonewline $handle $scaled
+    close $handle
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $copy
+    } else {
+      read_spef $copy
+    }
+  }
+}
+
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_corner_parasitics $spef {slow fast}
 }
 
 proc save_stage {number name} {

@@ -14,10 +14,7 @@ switch $corner {
     set capacitance_scale 1.12
   }
   typ_1p20V_25C {
-    set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-    foreach memory $memories {
-      lappend libs $kit/sg13g2_sram/lib/${memory}_typ_1p20V_25C.lib
-    }
+    set libs $typ_libs
     set capacitance_scale 1
   }
   fast_1p32V_m40C {

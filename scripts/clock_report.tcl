@@ -10,7 +10,7 @@ foreach lib $fast_libs {
 read_db $stage_dir/$stage.odb
 set clock_tree_built 1
 read_sdc $func_sdc
-source $wire_rc_script
+source flow/wire_rc.tcl
 set_thread_count $threads
 
 set block [ord::get_db_block]
