@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image feed-points feed-points-check antenna-strict antenna-strict-fault antenna-run-bad
+.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image correlation correlation-fault cell-breakdown cell-breakdown-fault feed-points feed-points-check antenna-strict antenna-strict-fault antenna-run-bad
 
 all: place
 
@@ -80,13 +80,44 @@ feed-points: $(STAGE_DIR)/final.def scripts/feed_points.py
 feed-points-check: $(STAGE_DIR)/final.def scripts/feed_points.py
 	python3 scripts/feed_points.py $(STAGE_DIR)/final.def -o $(POWER_TOML) --check
 
+# FLOW AGAINST SIGN-OFF
+# The flow's own slack for each mode and corner beside sign-off's on the same routed layout. The planted case is
+# r06's layout timed before the flow took sign-off's Liberty and the LEF's via resistance.
+SIGNOFF_REPORT = $(BUILD_DIR)/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b)/report.json
+
+correlation: corners
+	$(PYTHON) scripts/correlation.py $(STAGE_DIR)/corners $(SIGNOFF_REPORT)
+
+correlation-fault:
+	@$(PYTHON) scripts/correlation.py tests/cases/correlation_bad/corners tests/cases/correlation_bad/report.json \
+	  > $(BUILD_DIR)/correlation_bad.txt; status=$$?; tail -1 $(BUILD_DIR)/correlation_bad.txt; \
+	  [ $$status -eq 1 ] || { echo "correlation check ended with $$status on slacks 0.3 ns apart"; exit 1; }; \
+	  echo "correlation check fails as expected"
+
+# CELL BREAKDOWN
+# The cells that layout adds to the synthesized netlist, by kind. The stage DEFs tell the repair inside global
+# placement from setup repair, which names its buffers alike. Both ECO rounds count as the ECO stage.
+cell-breakdown: $(STAGE_DIR)/final.v
+	$(PYTHON) scripts/cell_breakdown.py $(SYNTH_DIR)/$(DESIGN).v $(STAGE_DIR)/final.v \
+	  --stage place=$(STAGE_DIR)/6_place.def --stage cts=$(STAGE_DIR)/7_cts.def \
+	  --stage route=$(STAGE_DIR)/8_route.def --stage eco=$(STAGE_DIR)/10_shift.def --trees largest
+
+cell-breakdown-fault:
+	@mkdir -p $(BUILD_DIR)
+	@$(PYTHON) scripts/cell_breakdown.py tests/cases/cell_breakdown_bad/synth.v tests/cases/cell_breakdown_bad/routed.v \
+	  > $(BUILD_DIR)/cell_breakdown_bad.txt; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "cell breakdown ended with $$status on cells of no known kind"; exit 1; }; \
+	  diff tests/cases/cell_breakdown_bad/expected.txt $(BUILD_DIR)/cell_breakdown_bad.txt \
+	    && echo "cell breakdown fails as expected"
+
 # LAYOUT PICTURES
 image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 	DEF_FILE=$(STAGE_DIR)/6_place.def IMAGE_FILE=doc/images/gnss_engine_A_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_image.tcl > $(STAGE_DIR)/image.log 2>&1
 	DEF_FILE=$(STAGE_DIR)/final.def IMAGE_FILE=doc/images/gnss_engine_A_routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit scripts/layout_image.tcl >> $(STAGE_DIR)/image.log 2>&1
+	$(PYTHON) scripts/unit_image.py $(STAGE_DIR)/final.def -o doc/images/gnss_engine_A_units.png
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
-  antenna-strict-fault
+  antenna-strict-fault correlation-fault cell-breakdown-fault

@@ -148,9 +148,129 @@ Cycle budget of one millisecond of one bin:
 
 A drain longer than 10 cycles a stage breaks the budget.
 
+Size
+----
+
 ``FFT_WIDTH`` (package ``gnss_pkg``) is 14. The first synthesis of the whole engine gave
 39,562 cells at width 16, 38,905 at 15 and 37,930 at 14, so 14 comes nearest the planned
-31,000. The solver, at about 15,700 cells, is most of the excess over the plan's estimate.
+31,000 (r01).
+
+The planned size is now the synthesized count of the frozen RTL: 37,903 standard cells, of
+which 5,266 are registers, with 560,533 um² of cell area, and 12 SRAM macros. The first
+estimate of 31,000 cells was made for the whole engine, with no figure for each unit.
+
+The figures for each unit come from a second synthesis with the same settings, which
+optimizes the whole design at once and then sorts its cells into the modules of the RTL
+(``tools/synth_unit.tcl``). Its netlist has as many cells of each type as the flat one, but
+for 290 more ``sg13g2_buf_1`` at module borders, so it counts 38,193 standard cells where
+the flat netlist has 37,903. Those buffers are spread over the units, whose figures are
+therefore high by 290 cells in all. A unit includes its submodules and its SRAM wrappers (the read-data registers and their
+control). The macros are counted apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+     - SRAM macros
+   * - ``u_solver``
+     - 16,906
+     - 2,047
+     - 1
+   * - ``u_fft``
+     - 8,382
+     - 886
+     - 6
+   * - ``u_detector``
+     - 3,940
+     - 642
+     - 1
+   * - ``u_capture``
+     - 3,306
+     - 857
+     - 4
+   * - ``u_regs``
+     - 2,302
+     - 390
+     -
+   * - ``u_wipeoff``
+     - 2,290
+     - 214
+     -
+   * - ``u_axi_slave``
+     - 481
+     - 151
+     -
+   * - ``u_sequencer``
+     - 428
+     - 69
+     -
+   * - reset synchronizers, ``u_core_active_fe``, ``u_fe_active_core``, clock gates
+     - 15
+     - 10
+     -
+   * - logic between the units
+     - 143
+     -
+     -
+   * - total
+     - 38,193
+     - 5,266
+     - 12
+
+Synthesized alone as its own top, with the same settings, the solver gives 16,569 cells and
+the same 2,047 registers.
+
+Inside ``gnss_solver`` we split the cells by the registers that they feed. Each
+combinational cell counts to every register group in whose input cone it lies, in equal
+shares where it feeds several (712 of the 9,208 combinational cells). Cells that feed only
+the multiplier's inputs count with operand selection. A read multiplexer
+therefore counts with the registers that take its output, not with the register file that
+it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of ``u_solver``
+     - Cells
+     - Registers
+   * - 32 x 32 multiplier (``u_multiplier``)
+     - 5,699
+     - 224
+   * - register files: 12 residuals, 12 code errors, 5 inverse norms, 5 corrections
+     - 5,622
+     - 987
+   * - operand selection, accumulator and bypass
+     - 1,731
+     - 128
+   * - serial divider and triangle fit
+     - 1,131
+     - 104
+   * - candidate search (best cost and candidate) and solution registers
+     - 1,017
+     - 254
+   * - sequencer and pipeline control
+     - 843
+     - 146
+   * - table port: write data, mask, address and arbitration
+     - 622
+     - 139
+   * - satellite table wrapper (``u_satellite_ram``)
+     - 241
+     - 65
+   * - total
+     - 16,906
+     - 2,047
+
+The solver is the largest unit, with 44% of the cells, because its working values sit in
+flops and not in the satellite table. The register files hold 987 flops, which take 5,622
+cells with their write logic, and the pipelined multiplier takes another 5,699.
+
+Layout adds 8,562 cells, and the routed design of r06 holds 46,465 without fill. Buffer
+trees for the libraries' fanout limit of 8, tie cells, hold buffers and the clock tree take
+most of them. ``scripts/cell_breakdown.py`` counts them by kind from the synthesized and the
+routed netlists.
 
 Arithmetic
 ----------
