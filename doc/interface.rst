@@ -412,7 +412,18 @@ directly.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first
 cycle after a reset ends waits, without error, until both sides of the AXI slave's link to the
-register bank are out of reset. After a reset of either side, alone, no access is repeated
-and none is invented, whatever the number of accesses before it.
+register bank are out of reset. An address that is already waiting when a reset pin rises,
+while no earlier transfer waits for its response handshake, is then accepted at a fixed rising
+edge of ``axi_clk``. This is the first edge at which its valid and its ready are high together,
+and the ready is low at every edge before it. The first rising edge of ``axi_clk`` after the pin
+rises is counted as edge 1. When ``axi_aresetn`` rises alone, the address is accepted at edge 5.
+It is also accepted at edge 5 when ``axi_aresetn`` and ``rst_n`` rise between the same two
+rising edges of ``clk``. When ``rst_n`` rises alone, the address is accepted at edge 4 if
+``rst_n`` rises while ``axi_clk`` is high, and at edge 5 if it rises while ``axi_clk`` is low.
+A reset pin rises alone when the other one has been high for at least five ``axi_clk`` cycles.
+A pin that changes inside the setup or hold window of a clock edge may be seen one edge later,
+and the address is then accepted up to one ``axi_clk`` cycle later. After a reset of either
+side, alone, no access is repeated and none is invented, whatever the number of accesses
+before it.
 For up to two ``axi_clk`` cycles after ``rst_n`` falls, before the core's reset reaches the
 AXI slave, an address can still be accepted. That transfer completes with SLVERR.

@@ -68,10 +68,12 @@ module gnss_engine_tb;
   localparam real   FE_DRIVE_DELAY_NS     = 5.0;
   localparam real   RESET_HOLD_NS         = 400.0;
   localparam real   RESET_MIN_NS          = 300.0;
+  localparam int    ALONE_AXI_CYCLES      = 5;    // the other reset pin is high at least this long
   localparam int    SEARCH_WAIT_CYCLES    = 24000;  // longer than a search of one slot, one bin and 1 ms
   localparam int    WINDOW_ENTRY          = 50;
   localparam logic [31:0] LONG_SOLVE_CFG  = 32'h2004_0001;  // slot 0, 16 candidates, 32 sweeps
   localparam int    SOLVE_WAIT_CYCLES     = 200000;
+  localparam int    INVERSE_BACKOFF       = 3600;   // a wipe-off and half an inverse transform before BIN_DONE
 
   localparam int    FE_IDLE               = 0;
   localparam int    FE_EVERY_CYCLE        = 1;
@@ -178,6 +180,7 @@ module gnss_engine_tb;
   int          write_response_cycle = 0;
   int          read_response_cycle = 0;
 
+  int          first_bin_cycles = 0;       // START_SEARCH issued to the first BIN_DONE at irq
   realtime     search_start_time = 0;
   realtime     search_end_time = 0;
 
@@ -728,6 +731,113 @@ module gnss_engine_tb;
     end
   end
 
+  // FIRST ADDRESS AFTER A RESET
+  // Edges are counted from the release. An address that waits at the release is accepted at axi_clk edge 5
+  // after axi_aresetn, alone or with rst_n, and at the third axi_clk edge after the third clk edge after rst_n
+  // alone. A pin is released alone when the other one has been high for ALONE_AXI_CYCLES.
+  realtime core_release_time = -1.0;
+  realtime axi_release_time = -1.0;
+  int      first_accepts_together = 0;
+  int      first_accepts_axi = 0;
+  int      first_accepts_core [2] = '{0, 0};   // by the level of axi_clk at the release
+
+  always @(posedge rst_n) core_release_time = $realtime;
+  always @(posedge axi_aresetn) axi_release_time = $realtime;
+
+  task automatic judge_first_address();
+    realtime release_time;
+    realtime other_time;
+    bit      core_alone;
+    bit      axi_high;
+    int      clk_edges;
+    int      axi_edges;
+    int      expected;       // axi_clk edge of the first handshake
+    bit      offered;
+    bit      fire;
+    logic    address_ready;
+    logic    write_ready;
+    string   which;
+
+    release_time = $realtime;
+    axi_high = axi_clk;
+    clk_edges = 0;
+    axi_edges = 0;
+    address_ready = 1'b0;
+    write_ready = 1'b0;
+
+    // Which case
+    @(posedge clk);
+    if (rst_n !== 1'b1 || axi_aresetn !== 1'b1) begin
+      return;
+    end
+    if (core_release_time == axi_release_time) begin
+      core_alone = 0;
+      which = "rst_n and axi_aresetn together";
+    end else begin
+      core_alone = core_release_time == release_time;
+      other_time = core_alone ? axi_release_time : core_release_time;
+      if (other_time < 0.0 || release_time - other_time < ALONE_AXI_CYCLES * 2.0 * clk_period_ns) begin
+        return;
+      end
+      which = core_alone ? $sformatf("rst_n alone, axi_clk %s", axi_high ? "high" : "low") : "axi_aresetn alone";
+    end
+    expected = core_alone ? 1000 : 5;   // rst_n alone: set at the third clk edge
+
+    forever begin
+      clk_edges++;
+      if (axi_rise_time == $realtime) begin
+        axi_edges++;
+      end
+      if (core_alone && clk_edges == 3) begin
+        expected = axi_edges + 3;
+      end
+      if (axi_rise_time == $realtime) begin
+        offered = axi_arvalid === 1'b1 || (axi_awvalid === 1'b1 && axi_wvalid === 1'b1);
+        if (!offered || rst_n !== 1'b1 || axi_aresetn !== 1'b1) begin
+          return;
+        end
+        fire = (axi_arvalid === 1'b1 && address_ready === 1'b1) ||
+               (axi_awvalid === 1'b1 && axi_wvalid === 1'b1 && write_ready === 1'b1);
+        if (fire && axi_edges < expected) begin
+          fail($sformatf("first address after %s accepted at axi_clk edge %0d, expected edge %0d", which,
+                         axi_edges, expected));
+        end else if (!fire && axi_edges == expected) begin
+          fail($sformatf("first address after %s not accepted at axi_clk edge %0d", which, expected));
+        end
+        if (fire || axi_edges >= expected) begin
+          if (fire && axi_edges == expected) begin
+            note($sformatf("first address after %s accepted at axi_clk edge %0d", which, axi_edges));
+            if (!core_alone && core_release_time == axi_release_time) begin
+              first_accepts_together++;
+            end else if (!core_alone) begin
+              first_accepts_axi++;
+            end else begin
+              first_accepts_core[axi_high]++;
+            end
+          end
+          return;
+        end
+        #(sample_delay_ns);
+        address_ready = axi_arready;
+        write_ready = axi_awready;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge rst_n or posedge axi_aresetn);
+      judge_first_address();
+    end
+  end
+
+  function automatic void require_judged(input string what, input int count);
+    if (count == 0) begin
+      fail($sformatf("no first address after %s was judged", what));
+    end
+  endfunction
+
   initial begin
     wait (watchdog_cycles > 0);
     wait (cycle_count >= watchdog_cycles);
@@ -767,6 +877,7 @@ module gnss_engine_tb;
 
   // RESET AND TRIGGER
   task automatic power_on();
+    int saved_delay_limit;
     rst_n = 1'b0;
     axi_aresetn = 1'b0;
     fe_rst_n = 1'b0;
@@ -791,9 +902,18 @@ module gnss_engine_tb;
     axi_aresetn = 1'b1;
     rst_n = 1'b1;
     power_on_accesses = write_address_count + read_address_count;
-    clk_ticks(4);
-    monitors_on = 1;
-    check_register("ID after power-on", ADDR_ID, ID_VALUE);
+
+    // The ID read waits from the release, so that its accept edge is judged
+    saved_delay_limit = delay_limit;
+    delay_limit = 0;
+    fork
+      begin
+        clk_ticks(4);
+        monitors_on = 1;
+      end
+      check_register("ID after power-on", ADDR_ID, ID_VALUE);
+    join
+    delay_limit = saved_delay_limit;
   endtask
 
   task automatic pulse_trigger(output logic [31:0] expected_timestamp);
@@ -969,6 +1089,9 @@ module gnss_engine_tb;
         return;
       end
       bin_done_cycle.push_back(done_cycle);
+      if (bin == 0) begin
+        first_bin_cycles = done_cycle - start_issue;
+      end
       clear_events(BIN_DONE);
       check_register("BINS_DONE in a search", ADDR_BINS_DONE, bin + 1);
       check_irq_follows("after BIN_DONE is cleared", 1'b0);
@@ -1336,6 +1459,41 @@ module gnss_engine_tb;
     run_case(case_name, bin_cycles);
   endtask
 
+  // The product case, then a search of the same capture cut by rst_n in the middle of slot 0's inverse
+  // transform, then the whole case again. The inverse runs for ten stages of 520 cycles and ends a wipe-off
+  // before BIN_DONE, so the bench places the reset from the BIN_DONE time of the first search.
+  task automatic run_product();
+    int bin_cycles;
+    int start_issue;
+    int reset_cycle;
+
+    watchdog_cycles = 400000;
+    power_on();
+    run_case("product", bin_cycles);
+
+    write_register(ADDR_IRQ_ENABLE, 32'h0);
+    write_register(ADDR_COMMAND, START_SEARCH);
+    start_issue = write_issue_cycle;
+    reset_cycle = start_issue + first_bin_cycles - INVERSE_BACKOFF;
+    if (first_bin_cycles < 2 * INVERSE_BACKOFF || cycle_count >= reset_cycle) begin
+      fail($sformatf("the first bin took %0d cycles, so rst_n cannot be placed in its inverse transform",
+                     first_bin_cycles));
+    end
+    while (cycle_count < reset_cycle) begin
+      clk_tick();
+    end
+    if (irq !== 1'b0) begin
+      fail("irq is high in the search that rst_n cuts");
+    end
+    rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    note($sformatf("rst_n %0d cycles after START_SEARCH, %0d before the first BIN_DONE", reset_cycle - start_issue,
+                   INVERSE_BACKOFF));
+    check_register("STATUS after rst_n in a search", ADDR_STATUS, FE_ACTIVE);
+    run_case("product", bin_cycles);
+  endtask
+
   // The held window accesses of a solve, and a solve started between the two halves of a table write.
   task automatic run_solver_only();
     logic [31:0] solve_cfg;
@@ -1579,6 +1737,7 @@ module gnss_engine_tb;
     // Normal capture again
     write_register(ADDR_CTRL, TRIGGER_ENABLE);
     run_capture(1, 0);
+    require_judged("rst_n alone with axi_clk high", first_accepts_core[1]);
   endtask
 
   // axi_aresetn alone, in a search: a write and a read are cut off, the engine and irq carry on.
@@ -1705,6 +1864,7 @@ module gnss_engine_tb;
     check_irq_follows("before the clear", 1'b1);
     clear_events(ALL_EVENTS);
     check_irq_follows("after the clear", 1'b0);
+    require_judged("axi_aresetn alone", first_accepts_axi);
   endtask
 
   // fe_rst_n alone, a trigger in it, a capture right after it, and a stopped fe_clk.
@@ -2173,6 +2333,9 @@ module gnss_engine_tb;
     check_core_reset_timing();
     check_axi_reset_timing(1);
     check_axi_reset_timing(0);
+    require_judged("rst_n alone with axi_clk high", first_accepts_core[1]);
+    require_judged("rst_n alone with axi_clk low", first_accepts_core[0]);
+    require_judged("axi_aresetn alone", first_accepts_axi);
   endtask
 
   function automatic logic [31:0] search_cfg_stored(input logic [31:0] written);
@@ -2674,7 +2837,7 @@ module gnss_engine_tb;
     case (test_name)
       "workload":        run_workload();
       "fullscale8":      run_single_case("fullscale8", 600000);
-      "product":         run_single_case("product", 200000);
+      "product":         run_product();
       "solver_only":     run_solver_only();
       "reset_core":      run_reset_core();
       "reset_axi":       run_reset_axi();
@@ -2688,6 +2851,7 @@ module gnss_engine_tb;
     endcase
 
     clk_ticks(20);
+    require_judged("rst_n and axi_aresetn together", first_accepts_together);
     if (failures == 0) begin
       $display("BENCH PASS");
     end
