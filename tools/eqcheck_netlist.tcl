@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db [stage_file 6 place]
+read_db $::env(EQ_DB)
 set block [ord::get_db_block]
 
 # SCAN OUTPUTS OFF

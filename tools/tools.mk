@@ -1,6 +1,6 @@
 # Exported: BUILD_DIR REVISION SYNTH PNR EQCHECK SIGNOFF STAGE_DIR SYNTH_DIR
 # Targets: synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault flow-ci
-#          cts route eco finish gds clock-report check-routed signoff-A views views-check
+#          cts route eco finish gds clock-report check-routed signoff-A signoff-B views views-check
 
 BUILD_DIR ?= build
 REVISION ?= A
@@ -41,7 +41,7 @@ define hash_inputs
 endef
 
 .PHONY: FORCE synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault \
-  flow-ci cts route eco finish gds clock-report check-routed signoff-A
+  flow-ci cts route eco finish gds clock-report check-routed signoff-A signoff-B
 FORCE:
 
 # SYNTHESIS
@@ -69,7 +69,22 @@ synth-units: $(SYNTH_DIR)/inputs
 # Each stage reads the database of the one before and writes its own, with a DEF beside it.
 PNR_RUN = $(PNR) -exit flow/$(1).tcl > $(STAGE_DIR)/$(1).log 2>&1 || { tail -30 $(STAGE_DIR)/$(1).log; exit 1; }
 
-$(STAGE_DIR)/1_floorplan.inputs: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl $(FUNC_SDC) FORCE
+# Revision B starts from revision A's routed layout and skips the macro and scan-swap stages, which A's layout
+# already holds.
+BASE_DIR := $(BUILD_DIR)/$(DESIGN)/A
+ifeq ($(REVISION),B)
+FLOORPLAN_START := $(BASE_DIR)/final.odb
+PINS_START := $(STAGE_DIR)/1_floorplan.odb
+PDN_START := $(STAGE_DIR)/3_pins.odb
+$(BASE_DIR)/final.odb: FORCE
+	$(MAKE) --no-print-directory finish REVISION=A
+else
+FLOORPLAN_START := $(SYNTH_DIR)/$(DESIGN).v
+PINS_START := $(STAGE_DIR)/2_macros.odb
+PDN_START := $(STAGE_DIR)/4_scan_swap.odb
+endif
+
+$(STAGE_DIR)/1_floorplan.inputs: $(FLOORPLAN_START) $(FLOW_COMMON) flow/floorplan.tcl $(FUNC_SDC) FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/1_floorplan.odb: $(STAGE_DIR)/1_floorplan.inputs
 	SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN).v $(call PNR_RUN,floorplan)
@@ -79,7 +94,7 @@ $(STAGE_DIR)/2_macros.inputs: $(STAGE_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/m
 $(STAGE_DIR)/2_macros.odb: $(STAGE_DIR)/2_macros.inputs
 	$(call PNR_RUN,macros)
 
-$(STAGE_DIR)/3_pins.inputs: $(STAGE_DIR)/2_macros.odb $(FLOW_COMMON) flow/pins.tcl FORCE
+$(STAGE_DIR)/3_pins.inputs: $(PINS_START) $(FLOW_COMMON) flow/pins.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/3_pins.odb: $(STAGE_DIR)/3_pins.inputs
 	$(call PNR_RUN,pins)
@@ -89,14 +104,14 @@ $(STAGE_DIR)/4_scan_swap.inputs: $(STAGE_DIR)/3_pins.odb $(FLOW_COMMON) flow/sca
 $(STAGE_DIR)/4_scan_swap.odb: $(STAGE_DIR)/4_scan_swap.inputs
 	$(call PNR_RUN,scan_swap)
 
-$(STAGE_DIR)/5_pdn.inputs: $(STAGE_DIR)/4_scan_swap.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+$(STAGE_DIR)/5_pdn.inputs: $(PDN_START) $(FLOW_COMMON) flow/pdn.tcl FORCE
 	$(call hash_inputs)
 $(STAGE_DIR)/5_pdn.odb: $(STAGE_DIR)/5_pdn.inputs
 	$(call PNR_RUN,pdn)
 
 SCAN_STITCH ?= 1
 export SCAN_STITCH
-$(STAGE_DIR)/6_place.inputs: $(STAGE_DIR)/5_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(STAGE_DIR)/6_place.inputs: $(STAGE_DIR)/5_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl FORCE
 	$(call hash_inputs,,stitch $(SCAN_STITCH))
 $(STAGE_DIR)/6_place.odb $(STAGE_DIR)/6_place.def $(STAGE_DIR)/6_place.v &: $(STAGE_DIR)/6_place.inputs
 	$(call PNR_RUN,place)
@@ -115,11 +130,11 @@ LAYOUT_CELL_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m4
 LIB_INPUTS := $(CELL_LIB) $(MACRO_LIBS) $(FAST_LIBS) $(LAYOUT_CELL_LIBS)
 EXTRACTION_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-$(STAGE_DIR)/7_cts.inputs: $(STAGE_DIR)/6_place.odb $(FLOW_COMMON) flow/cts.tcl $(SDC_INPUTS) FORCE
+$(STAGE_DIR)/7_cts.inputs: $(STAGE_DIR)/6_place.odb $(FLOW_COMMON) flow/cts.tcl flow/tree.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS))
 $(STAGE_DIR)/7_cts.odb: $(STAGE_DIR)/7_cts.inputs
 	$(call PNR_RUN,cts)
-	@grep -h "ahead of the registers\|delay buffers" $(STAGE_DIR)/cts.log
+	@grep -h "ahead of the registers\|delay buffers" $(STAGE_DIR)/cts.log || echo "the tree of revision A is kept"
 	@head -3 $(STAGE_DIR)/7_cts_timing.txt
 
 $(STAGE_DIR)/8_route.inputs: $(STAGE_DIR)/7_cts.odb $(FLOW_COMMON) flow/route.tcl $(SDC_INPUTS) FORCE
@@ -162,7 +177,7 @@ clock-report: $(STAGE_DIR)/final.odb
 	@cat $(STAGE_DIR)/final_clocks.txt
 
 check-routed: $(STAGE_DIR)/final.def
-	$(PYTHON) scripts/check_floorplan.py --stage routed --chains $(STAGE_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --stage routed --chains --revision $(REVISION) $(STAGE_DIR)/final.def
 
 # FLOW TIMING BY MODE AND CORNER
 # The routed layout timed the way sign-off times it, one mode and one corner a session, for the correlation
@@ -232,7 +247,14 @@ views-check: views
 # judge old files there.
 signoff-A: $(STAGE_DIR)/final.gds
 	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
-	$(SIGNOFF) run signoff/$(DESIGN).toml
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+
+# SIGN-OFF OF REVISION B
+# Its configuration starts the frozen comparison from revision A's routed DEF.
+signoff-B: $(STAGE_DIR)/final.gds $(BASE_DIR)/final.def
+	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
+	@[ "$(REVISION)" = B ] || { echo "signoff-B needs REVISION=B"; exit 1; }
+	$(SIGNOFF) run signoff/$(DESIGN)_b.toml $(SIGNOFF_FLAGS)
 
 # FLOW CHECKS
 # Fails on a gap in the constraints, a name that matches nothing, an illegal macro or a loose supply.
@@ -250,12 +272,13 @@ check-flow: $(STAGE_DIR)/6_place.odb $(FUNC_SDC) $(SHIFT_SDC)
 # The placed netlist, with scan_en held at 0 and the scan outputs taken off both sides, against the RTL. The
 # checker refuses links and inputs in its own folder, so it runs in the real folder with inputs one below.
 EQ_DIR = $(realpath $(STAGE_DIR))/eqcheck
-eqcheck: $(STAGE_DIR)/6_place.odb $(SYNTH_DIR)/$(DESIGN).v
+EQ_DB ?= $(STAGE_DIR)/6_place.odb
+eqcheck: $(EQ_DB) $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(addprefix -I ,$(RTL_INCLUDES)) $(RTL_FILES) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR) -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
+	EQ_DB=$(EQ_DB) EQ_NETLIST=$(EQ_DIR)/in/net.v $(PNR) -exit tools/eqcheck_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found; then \
