@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image correlation correlation-fault cell-breakdown cell-breakdown-fault feed-points feed-points-check antenna-strict antenna-strict-fault antenna-run-bad
+.PHONY: all ci model-check cases-check twiddle-check bench mutants signoff image correlation correlation-fault cell-breakdown cell-breakdown-fault pin-compare pin-compare-fault signoff-revision feed-points feed-points-check antenna-strict antenna-strict-fault antenna-run-bad
 
 all: place
 
@@ -30,13 +30,20 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-# The whole sign-off of revision A from a clean checkout, the project's own checks that it
-# does not make (scan shift on the routed netlist, the four-state reset run, the routed
-# floorplan and utilization check, the clock report at the SRAM pins and port registers), and
-# the hand-off views with their check.
-signoff: feed-points-check signoff-A
+# The whole sign-off of both revisions from a clean checkout. Each revision then gets the project's own checks
+# that sign-off does not make (scan shift on the routed netlist, the routed floorplan and utilization check,
+# the clock report at the SRAM pins and port registers, the strict antenna deck, equivalence of the routed
+# netlist, the flow's slack beside sign-off's) and its hand-off views with their check. The four-state reset
+# run is of the RTL, which both revisions share. Last, the pins of the two revisions are compared.
+signoff:
+	$(MAKE) signoff-revision REVISION=A
+	$(MAKE) signoff-revision REVISION=B
+	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault
+
+signoff-revision: feed-points-check signoff-$(REVISION)
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
-	$(MAKE) xcheck check-routed clock-report views-check antenna-strict antenna-strict-fault
+	$(MAKE) check-routed clock-report views-check antenna-strict correlation cell-breakdown
+	$(MAKE) eqcheck EQ_DB=$(STAGE_DIR)/final.odb
 
 # STRICT ANTENNA CHECK
 # A run-time copy of the kit's antenna deck that no longer counts a diode which only a higher
@@ -72,13 +79,13 @@ antenna-run-bad:
 
 # IR FEED POINTS
 # Generated from the routed layout; the committed file must match the layout that sign-off reads.
-POWER_TOML := signoff/gnss_engine_power.toml
+POWER_TOML := signoff/gnss_engine$(if $(filter B,$(REVISION)),_b)_power.toml
 
 feed-points: $(STAGE_DIR)/final.def scripts/feed_points.py
-	python3 scripts/feed_points.py $(STAGE_DIR)/final.def -o $(POWER_TOML)
+	python3 scripts/feed_points.py $(STAGE_DIR)/final.def --source "the routed DEF of revision $(REVISION)" -o $(POWER_TOML)
 
 feed-points-check: $(STAGE_DIR)/final.def scripts/feed_points.py
-	python3 scripts/feed_points.py $(STAGE_DIR)/final.def -o $(POWER_TOML) --check
+	python3 scripts/feed_points.py $(STAGE_DIR)/final.def --source "the routed DEF of revision $(REVISION)" -o $(POWER_TOML) --check
 
 # FLOW AGAINST SIGN-OFF
 # The flow's own slack for each mode and corner beside sign-off's on the same routed layout. The planted case is
@@ -109,6 +116,29 @@ cell-breakdown-fault:
 	  [ $$status -eq 1 ] || { echo "cell breakdown ended with $$status on cells of no known kind"; exit 1; }; \
 	  diff tests/cases/cell_breakdown_bad/expected.txt $(BUILD_DIR)/cell_breakdown_bad.txt \
 	    && echo "cell breakdown fails as expected"
+
+# PIN COMPARISON
+# Revision B's pins against revision A's, in the routed DEFs and the abstracts. The planted case moves the east
+# pin irq and the north pin clk in a copy of B's DEF.
+PIN_COMPARE = $(PYTHON) scripts/pin_compare.py $(BUILD_DIR)/$(DESIGN)/A/final.def
+PIN_REPORT = $(BUILD_DIR)/$(DESIGN)/pin_compare.txt
+
+pin-compare:
+	$(MAKE) views REVISION=A
+	$(MAKE) views REVISION=B
+	$(PIN_COMPARE) $(BUILD_DIR)/$(DESIGN)/B/final.def \
+	  --lef $(BUILD_DIR)/$(DESIGN)/A/views/$(DESIGN).lef $(BUILD_DIR)/$(DESIGN)/B/views/$(DESIGN).lef | tee $(PIN_REPORT)
+	@grep -q "^PINS PASS" $(PIN_REPORT)
+
+pin-compare-fault:
+	@mkdir -p $(BUILD_DIR)/pin_compare_bad
+	$(PYTHON) tests/cases/pin_compare_bad/move_pins.py $(BUILD_DIR)/$(DESIGN)/B/final.def $(BUILD_DIR)/pin_compare_bad/moved.def
+	@$(PIN_COMPARE) $(BUILD_DIR)/pin_compare_bad/moved.def > $(BUILD_DIR)/pin_compare_bad/report.txt; status=$$?; \
+	  cat $(BUILD_DIR)/pin_compare_bad/report.txt; \
+	  [ $$status -eq 1 ] && grep -q "irq moved on the east edge" $(BUILD_DIR)/pin_compare_bad/report.txt \
+	    && grep -q "clk is not its north pin" $(BUILD_DIR)/pin_compare_bad/report.txt \
+	    || { echo "pin comparison ended with $$status on two moved pins"; exit 1; }; \
+	  echo "pin comparison fails as expected"
 
 # LAYOUT PICTURES
 image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def

@@ -57,9 +57,9 @@ set before [pin_places]
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_limits
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
 detailed_placement
 set changed 0
 dict for {name pins} [pin_places] {

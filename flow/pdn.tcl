@@ -1,5 +1,9 @@
 source flow/settings.tcl
-load_stage 4 scan_swap
+if {$revision eq "A"} {
+  load_stage 4 scan_swap
+} else {
+  load_stage 3 pins
+}
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -31,6 +35,32 @@ add_pdn_stripe -grid sram -layer Metal5 -width $m5_strap_width -pitch $sram_stra
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
+# STACK KEEP-OUT AT MACRO SIDES
+# Routes that turn round a macro's corner crowd the gcell columns along its sides, and routes that leave a
+# channel between two macros crowd the channel's mouth. A rail's via stack in such a column cuts the derated
+# vertical capacity from 23 tracks to 9 and the horizontal one by a fifth. Metal2 blockages astride each
+# macro's vertical sides keep pdngen from placing stacks there, and are removed once the grid stands. The
+# keep-out is wider than the spacing of the TopMetal1 straps, so those rails meet the straps farther along.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set metal2 [[ord::get_db_tech] findLayer Metal2]
+set reach [expr {round(($macro_halo + $stack_keepout) * $dbu)}]
+set blockages {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set low [expr {[$box yMin] - $reach}]
+  set high [expr {[$box yMax] + $reach}]
+  foreach side [list [$box xMin] [$box xMax]] {
+    lappend blockages [odb::dbObstruction_create $block $metal2 [expr {$side - $reach}] $low [expr {$side + $reach}] $high]
+  }
+}
+
 pdngen -failed_via_report [stage_file 5 pdn_failed_vias.rpt txt]
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 save_stage 5 pdn

@@ -1,5 +1,12 @@
 source flow/settings.tcl
-load_stage 2 macros
+
+# Revision B keeps revision A's macros and scan flops, so its pins follow its floorplan. The same rules then
+# give every pin revision A's place, but the north pins, which follow the lower edge.
+if {$revision eq "A"} {
+  load_stage 2 macros
+} else {
+  load_stage 1 floorplan
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,52 +4,42 @@ load_stage 5 pdn
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# NETLIST CLEAN-UP
-# Synthesis buffers were chosen before any cell had a place, so they go and repair buffers anew. Each tie pin
-# gets a tie cell of its own, next to its load, to avoid buffer trees behind shared ties.
-remove_buffers
-repair_tie_fanout
+if {$revision eq "A"} {
+  source flow/global_place.tcl
+} else {
+  # REVISION B
+  # The netlist is revision A's, with its scan chains, tree and repair buffers. The cells that stood in the
+  # strip are spread into the rows below by a global placement that starts from revision A's places. Without
+  # the routability mode, whose cell inflation pushed the capture logic away from its RAMs and left 36 gcell
+  # edges over capacity, the other cells keep their neighbours.
 
-# PORT BUFFERS
-# Every switching port gets a buffer of its own. scan_en and scan_mode are held by case analysis in func, so
-# they get theirs by name.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-foreach port {scan_en scan_mode} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
-
-# LEG CHANNEL DENSITY
-# The leg's west channel is left to the sample port's flops and the scan pins, and the buses into the FFT leg
-# turn south through it. Global placement filled it with the solver's multiplier instead, whose own wires then
-# took every vertical track under the notch corner, so the channel is held to a low density here. Legalization
-# empties a placement blockage even when it is partial, so this one is removed before it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die_box [$block getDieArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die_box xMin] && $x < [$die_box xMax] && $y > [$die_box yMin] && $y < [$die_box yMax]} {
-    set corner_x [expr {double($x) / $dbu + $core_margin_x}]
-    set corner_y [expr {double($y) / $dbu + $core_margin_y}]
+  # The clock trees stay where revision A built them, but for their cells in the strip.
+  set block [ord::get_db_block]
+  set core_top [[$block getCoreArea] yMax]
+  set nets [lmap port {clk axi_clk fe_clk} {[$block findBTerm $port] getNet}]
+  set tree_cells {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+      if {[[$inst getBBox] yMax] <= $core_top && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend tree_cells $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
   }
-}
-set bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match *u_fft_ram0* [$inst getName]]} {
-    set channel_east [expr {double([[$inst getBBox] xMin]) / $dbu - $macro_halo}]
+  puts "[llength $tree_cells] clock tree cells held in place"
+  global_placement -incremental -density $place_density_b
+  foreach inst $tree_cells {
+    $inst setPlacementStatus PLACED
   }
-}
-set channel_blockage [create_blockage -region [list $corner_x $bottom $channel_east $corner_y] \
-  -max_density $leg_channel_density]
-
-# GLOBAL PLACEMENT
-global_placement -density $place_density -routability_driven -timing_driven
-odb::dbBlockage_destroy $channel_blockage
-write_db [stage_file 6 global]
-
-# SCAN CHAINS
-if {$scan_stitch} {
-  source flow/scan_stitch.tcl
 }
 
 # REPAIR

@@ -7,6 +7,32 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# NOTCH OBSTRUCTIONS
+# The floorplan covers the notch with an obstruction on every layer, and the router keeps each layer's full
+# spacing from it, so the sample-port pins that must end on the notch edge count as shorts. These
+# obstructions take a spacing of zero here. Metal inside the notch is still a short and lies outside the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} {
+    set notch_x $x
+    set notch_y $y
+  }
+}
+set notch_obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box xMax] <= $notch_x && [$box yMax] <= $notch_y} {
+    $obstruction setMinSpacing 0
+    incr notch_obstructions
+  }
+}
+if {!$notch_obstructions} {
+  error "no obstruction covers the notch"
+}
+puts "$notch_obstructions notch obstructions need no spacing"
+
 # GLOBAL ROUTE
 # The router goes on where its derated capacity alone is exceeded, so the stage stops itself on the congestion
 # report. A crowded floorplan then shows here and not in detailed routing. A few edges up to three tracks over
@@ -45,8 +71,8 @@ report_worst_slack -min -digits 3 >> $report
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_limits
+repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -84,11 +84,13 @@ set m5_strap_offset [expr {4.5 * $row_height}]
 set sram_strap_pitch 15.12                ;# four rows, over the macros only
 set tm1_strap_width 4.0
 set tm1_strap_pitch 75.6
+set stack_keepout 40.0                    ;# no rail via stacks this far either side of a macro side, past its halo
 
 # PLACEMENT
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set place_density 0.60
+set place_density_b 0.65                  ;# the same headroom over revision B's least feasible density, 0.55
 set leg_channel_density 30                ;# percent, in the FFT leg's west channel during global placement
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh*
   sg13g2_fill* sg13g2_decap* sg13g2_antennanp sg13g2_sdfbbp_1}
@@ -111,6 +113,8 @@ set macro_tap_most 1.0
 set macro_group_buffer sg13g2_buf_16
 set macro_tap_buffer sg13g2_buf_8
 set balance_buffer sg13g2_buf_4
+# Revision B may change buffers and cell sizes alone, so its repair neither rebuilds logic nor swaps pins.
+set repair_limits [expr {$revision eq "A" ? {} : {-skip_pin_swap -skip_gate_cloning -skip_remap}}]
 set setup_margin 0.05
 set hold_margin 0.1
 

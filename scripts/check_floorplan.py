@@ -21,6 +21,11 @@ NORTH_BAND = 110.0
 # Revision B gives up the top 15 rows, and a macro whose pins face the north edge must still face 80 um of
 # rows there.
 STRIP_ROWS = 15
+UTILIZATION_ROUTED_B = 55.0
+UTILIZATION_ROUNDING = 0.5
+# Revision B's outline is revision A's less the strip, so its shares are those of A's box and its bands are A's
+# less the strip. Set from --revision.
+STRIP = 0.0
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYERS = {"TopMetal1"}
@@ -133,6 +138,8 @@ def read_def(path):
             "net": unescape(net.group(1)) if net else name,
             "layers": sorted({layer[0] for layer in layers}),
             "places": [(int(x) / scale, int(y) / scale) for x, y in places],
+            "shapes": sorted((layer, int(x1) / scale, int(y1) / scale, int(x2) / scale, int(y2) / scale)
+                             for layer, x1, y1, x2, y2 in layers),
             "supply": bool(special),
         }
 
@@ -251,7 +258,7 @@ def read_settings(path):
 # CHECKS
 def check_outline(report, box, notch):
     faults = []
-    width, height = box[2] - box[0], box[3] - box[1]
+    width, height = box[2] - box[0], box[3] - box[1] + STRIP
     if abs(width / height - ASPECT) > ASPECT * SHARE_TOLERANCE:
         faults.append(f"bounding box {width:.2f} x {height:.2f} um is {width / height:.3f}:1, not {ASPECT}:1")
     if notch is None:
@@ -263,7 +270,9 @@ def check_outline(report, box, notch):
                                    ("height", (notch[3] - notch[1]) / height, NOTCH_HEIGHT_SHARE)):
             if abs(value - share) > SHARE_TOLERANCE:
                 faults.append(f"notch {what} is {100 * value:.1f}% of the box, not {100 * share:.0f}%")
-    summary = f"{width:.2f} x {height:.2f} um"
+    summary = f"{width:.2f} x {box[3] - box[1]:.2f} um"
+    if STRIP:
+        summary += f", revision A's box less a strip of {STRIP:.2f} um"
     if notch:
         summary += f", notch {notch[2] - notch[0]:.2f} x {notch[3] - notch[1]:.2f} um"
     report.check("outline", faults, summary)
@@ -273,12 +282,21 @@ def check_utilization(report, design, cells, sites, stage):
     row_area = sum(count * sites[site][0] * sites[site][1] for site, _, _, count in design["rows"])
     cell_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in design["components"].values()
                     if not cells[c["master"]]["block"] and not FILL.match(c["master"]))
-    bound = UTILIZATION_ROUTED if stage == "routed" else UTILIZATION_PLACED
+    # The routed design must meet its target to the percent the specification states it in.
+    routed = UTILIZATION_ROUTED_B if STRIP else UTILIZATION_ROUTED
     utilization = 100 * cell_area / row_area if row_area else float("inf")
-    faults = [] if utilization <= bound else [f"{utilization:.1f}% is over the {stage} bound of {bound:g}%"]
+    if stage == "routed":
+        low, bound = routed - UTILIZATION_ROUNDING, routed + UTILIZATION_ROUNDING
+    else:
+        low, bound = 0.0, UTILIZATION_PLACED * routed / UTILIZATION_ROUTED
+    faults = []
+    if utilization > bound:
+        faults.append(f"{utilization:.1f}% is over the {stage} bound of {bound:g}%")
+    if utilization < low:
+        faults.append(f"{utilization:.1f}% is under the routed target of {routed:g}%, so the outline is too large")
     report.check("utilization", faults,
                  f"{cell_area:.0f} um2 of cells over {row_area:.0f} um2 of rows, {utilization:.1f}% (bound {bound:g}% {stage})")
-    if stage == "routed":
+    if stage == "routed" and not STRIP:
         print_outline_at(design, cell_area, row_area, UTILIZATION_ROUTED)
     return utilization
 
@@ -351,7 +369,8 @@ def check_macros(report, design, cells, box, notch, settings):
     if not core_top <= box[3]:
         faults.append("flow settings give no core_margin_y")
         core_top = box[3]
-    limit = core_top - NORTH_BAND
+    band = NORTH_BAND - STRIP
+    limit = core_top - band
     if float(settings.get("north_band", 0)) < NORTH_BAND - 1e-6:
         faults.append(f"flow settings give a north band of {settings.get('north_band')} um")
     if int(settings.get("strip_rows", 0)) != STRIP_ROWS:
@@ -359,11 +378,11 @@ def check_macros(report, design, cells, box, notch, settings):
     for name, macro_box in boxes.items():
         if macro_box[3] > limit + 1e-6:
             faults.append(f"{name} reaches {macro_box[3] - limit:.2f} um into the north band")
-    report.check("north band", faults, f"no macro above y = {limit:.2f} um, {NORTH_BAND:.1f} um under the core's top")
+    report.check("north band", faults, f"no macro above y = {limit:.2f} um, {band:.1f} um under the core's top")
 
     # The pins that face the north edge with no macro between keep the channel in revision B too.
     faults = []
-    strip_top = core_top - STRIP_ROWS * ROW_HEIGHT
+    strip_top = core_top - (0.0 if STRIP else STRIP_ROWS * ROW_HEIGHT)
     narrowest = float("inf")
     for name, macro_box in boxes.items():
         if macros[name]["orient"] != "FS":
@@ -437,7 +456,7 @@ def check_pins(report, design, box, notch):
             elif edge != wanted:
                 where = "inside the die" if edge == "inside" else f"on the {edge} edge"
                 faults.append(f"{name} lies {where} at {place[0]:.2f} {place[1]:.2f}, not on the {wanted} edge")
-            elif wanted == "east" and place[1] > box[3] - NORTH_BAND:
+            elif wanted == "east" and place[1] > box[3] - NORTH_BAND + STRIP:
                 faults.append(f"{name} lies within the north band, where revision B gives up a strip")
         bad = [layer for layer in pin["layers"] if layer not in SIGNAL_LAYERS]
         if bad:
@@ -638,7 +657,10 @@ def main():
     parser.add_argument("--lef", action="append", help="LEF files; the kit's cells and macros by default")
     parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched and right")
     parser.add_argument("--first-stage", default=r"\.stage1\b", help="names of synchronizers' first flops")
+    parser.add_argument("--revision", choices=("A", "B"), default="A", help="B: the north strip given up")
     arguments = parser.parse_args()
+    global STRIP
+    STRIP = STRIP_ROWS * ROW_HEIGHT if arguments.revision == "B" else 0.0
 
     lefs = arguments.lef
     if not lefs:

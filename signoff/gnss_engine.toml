@@ -1,83 +1,9 @@
 # The feed points of the IR check lie where the chip's TopMetal2 straps would cross our TopMetal1
-# supply pins, and follow the layout, so they are generated into a file of their own.
-include = ["signoff/gnss_engine.limits.toml", "signoff/gnss_engine_power.toml"]
-design = "design.json"
-patience = 3
-related_clocks = [["clk", "axi_clk"]]
+# supply pins, and follow the layout, so they are generated into a file of their own. Revision B shares
+# every setting but its files.
+include = ["signoff/gnss_engine.limits.toml", "signoff/gnss_engine_common.toml", "signoff/gnss_engine_power.toml"]
 
 [files]
 synth = "build/gnss_engine/synth/gnss_engine.v"
 def = "build/gnss_engine/A/final.def"
 gds = "build/gnss_engine/A/final.gds"
-
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gnss_engine.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gnss_engine.shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are put in after the floorplan; the ports stand in the RTL with outputs tied low"
-
-[[allow]]
-what = "unread_input"
-names = ["axi_awprot", "axi_arprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
-reason = "the slave ignores the AXI protection attributes, and registers are whole words, so the byte address bits select nothing"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches hold the shifted bit for half a cycle where a scan chain passes from one clock domain to another"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the slave answers only OKAY or SLVERR, so bit 0 of both responses is always 0"
-
-[[crossing]]
-scheme = "synchroniser"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_core_reset.stage1"]
-reason = "rst_n is sampled by the core's two-flop reset synchronizer, so that the core reset asserts and releases at a clk edge"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func"]
-from = ["fe_rst_n"]
-to = ["u_fe_reset.stage1", "u_fe_reset.stage2"]
-reason = "fe_clk can stop, so fe_rst_n asserts at once and is released through the front end's two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_fe_reset.stage2"]
-reason = "the core's and the front end's reset states reach each other's domain through a two-flop synchronizer, and accept logic reads only that copy"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.capture_enable", "u_capture.u_capture_enable_sync.stage2", "u_capture.u_fifo.read_gray", "u_capture.u_fifo.write_gray"]
-reason = "the capture enable and its returned copy are levels held until seen; the FIFO pointers are Gray-coded and change one bit at a time"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_capture.u_fifo.memory"]
-to = ["u_capture.ram_write_data"]
-reason = "a FIFO word is read only once the synchronized write pointer has passed it, and is not written again until the read pointer has passed it"
-

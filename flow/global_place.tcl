@@ -1,0 +1,47 @@
+# NETLIST CLEAN-UP
+# Synthesis buffers were chosen before any cell had a place, so they go and repair buffers anew. Each tie pin
+# gets a tie cell of its own, next to its load, to avoid buffer trees behind shared ties.
+remove_buffers
+repair_tie_fanout
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. scan_en and scan_mode are held by case analysis in func, so
+# they get theirs by name.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# LEG CHANNEL DENSITY
+# The leg's west channel is left to the sample port's flops and the scan pins, and the buses into the FFT leg
+# turn south through it. Global placement filled it with the solver's multiplier instead, whose own wires then
+# took every vertical track under the notch corner, so the channel is held to a low density here. Legalization
+# empties a placement blockage even when it is partial, so this one is removed before it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_box [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x > [$die_box xMin] && $x < [$die_box xMax] && $y > [$die_box yMin] && $y < [$die_box yMax]} {
+    set corner_x [expr {double($x) / $dbu + $core_margin_x}]
+    set corner_y [expr {double($y) / $dbu + $core_margin_y}]
+  }
+}
+set bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_fft_ram0* [$inst getName]]} {
+    set channel_east [expr {double([[$inst getBBox] xMin]) / $dbu - $macro_halo}]
+  }
+}
+set channel_blockage [create_blockage -region [list $corner_x $bottom $channel_east $corner_y] \
+  -max_density $leg_channel_density]
+
+# GLOBAL PLACEMENT
+global_placement -density $place_density -routability_driven -timing_driven
+odb::dbBlockage_destroy $channel_blockage
+write_db [stage_file 6 global]
+
+# SCAN CHAINS
+if {$scan_stitch} {
+  source flow/scan_stitch.tcl
+}
