@@ -200,7 +200,8 @@ corners: $(CORNER_REPORTS)
 VIEWS_DIR := $(STAGE_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_SDC := $(STAGE_DIR)/$(DESIGN)_model.sdc
-BLOCK_VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v sdc)
+BLOCK_VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN).,lef v func.sdc)
+SHIFT_VIEW_SDC := $(VIEWS_DIR)/$(DESIGN).shift.sdc
 LIBERTY_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 SPEF_VIEWS := $(LIBERTY_VIEWS:.lib=.spef)
 
@@ -221,14 +222,20 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(STAGE_DIR)/final.o
 	  || { tail -20 $(STAGE_DIR)/views_$*.log; exit 1; }
 	@grep -h "^worst slack" $(STAGE_DIR)/views_$*.log | sed 's/^/$*: /'
 
-views: $(BLOCK_VIEW_FILES) $(LIBERTY_VIEWS) $(SPEF_VIEWS)
+$(SHIFT_VIEW_SDC): $(STAGE_DIR)/final.odb $(FLOW_COMMON) flow/views.tcl $(SDC_INPUTS) $(SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	MODE_VIEW=shift $(PNR) -exit flow/views.tcl > $(STAGE_DIR)/views_shift.log 2>&1 \
+	  || { tail -20 $(STAGE_DIR)/views_shift.log; exit 1; }
+
+views: $(BLOCK_VIEW_FILES) $(SHIFT_VIEW_SDC) $(LIBERTY_VIEWS) $(SPEF_VIEWS)
 
 # The check must also fail on two planted faults: the slow model without the pin irq, and the abstract with no
 # shape on irq.
 BAD_VIEWS_DIR = $(STAGE_DIR)/views_bad
-VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN).sdc
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc
 views-check: views
 	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/$(DESIGN).lef $(LIBERTY_VIEWS)
+	$(PYTHON) scripts/check_views.py --netlist $(VIEWS_DIR)/$(DESIGN).v --sdc $(SHIFT_VIEW_SDC) --lef $(VIEWS_DIR)/$(DESIGN).lef
 	@rm -rf $(BAD_VIEWS_DIR) && mkdir -p $(BAD_VIEWS_DIR)
 	@awk '/^ *pin\("irq"\) *\{/ { skip = 1 } skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) skip = 0; next } \
 	  { print }' $(VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib > $(BAD_VIEWS_DIR)/$(DESIGN)_slow_1p08V_125C.lib
