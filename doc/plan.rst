@@ -4,8 +4,9 @@ Snapshot GNSS engine: specification
 ``gnss_engine`` is one flat hard block in IHP SG13G2. It captures up to 8 ms of 2-bit I/Q
 samples, correlates each satellite against its C/A replica by 1,024-point FFTs for a list of
 Doppler bins, and solves position, clock bias and coarse time. It runs at 115 MHz, holds
-about 31,000 standard cells and 12 SRAM macros, and is delivered as revision A (base
-outline) and revision B (a north strip given up), both from one frozen netlist.
+37,903 standard cells after synthesis (first estimated at about 31,000, see Size) and 12
+SRAM macros, and is delivered as revision A (base outline) and revision B (a north strip
+given up), both from one frozen netlist.
 
 Ports, registers and what the host sees are in doc/interface.rst. This document fixes the
 arithmetic, the units and their interfaces, the memories, the clocks and the floorplan.
@@ -640,7 +641,8 @@ RTL freeze
 The RTL is frozen from the first full pass on (r04). Its runs called for no RTL change. A
 later change needs a reason from a report, a review or a failing test, and from the freeze
 on coverage runs in CI. The second review (findings D15 and D18) changed the AXI slave, the
-register bank and the reset synchronizers, and the freeze holds again from r06 on.
+register bank and the reset synchronizers, and the freeze holds again from r06 on. The
+closure of revision A and the build of revision B (r07) called for no RTL change.
 
 Floorplan
 ---------
@@ -700,7 +702,33 @@ port on the top edge of the notch, and the scan port on the south edge.
 The grid has Metal1 rails, Metal5 straps (2 um wide, every eight rows over the core and every
 four rows over the macros, joining their Metal4 supply pins) and TopMetal1 straps (4 um wide,
 75.6 um apart), which are the block's supply pins. TopMetal2 is left to the chip. Nothing is
-drawn in the notch.
+drawn in the notch. A rail joins a TopMetal1 strap by a via stack through Metal2 to Metal5,
+which takes a fifth of the horizontal and over half of the vertical routing capacity of its
+gcell column. No stack stands within 45 um either side of a macro's vertical sides, where
+routes turn round macro corners and leave the channels between macros. The rails there meet
+the straps farther along their rows (r07).
+
+Revision B
+~~~~~~~~~~
+
+Revision B is made from revision A's routed database by the same stage scripts, with the
+revision as a parameter, and keeps A's netlist but for buffers and cell sizes.
+
+- The north edge moves down by the strip, 15 rows or 56.70 um, to a die of 2,368.80 x
+  1,425.06 um. The notch and every macro stay where they are, and the rows are cut round the
+  macros again. Over ``u_capture_ram2`` 80.82 um of rows remain, and over ``u_capture_ram3``
+  53.3 um.
+- Every pin is placed by revision A's rules, so that only the north pins move, down with the
+  edge, with their order, x positions, layer and shape.
+- The grid is built again on the smaller core. Its straps end at the new edge.
+- The cells that stood in the strip are spread into the rows below by a global placement that
+  starts from revision A's places, at a target density of 0.65 (A's headroom over the least
+  feasible density, 0.55). The clock trees' cells stay where A put them, but for those in the
+  strip. The routability mode is left off in B, because its cell inflation pushed the capture
+  logic away from its RAMs and left 36 gcell edges over capacity at the edge gaps.
+- The trees are kept and their moved wires repaired. Setup, hold, slew and capacitance are
+  repaired by buffering and sizing alone, without rebuilding logic or swapping pins. Routing,
+  the two ECO rounds, fill and the GDS follow as for A.
 
 Scan
 ----

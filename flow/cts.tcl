@@ -112,6 +112,68 @@ proc delay_before {pins cell location prefix} {
 if {$revision eq "A"} {
   source flow/tree.tcl
 } else {
+  # A leaf cell far from the registers it drives moves to them. A register that moved away from the others of
+  # its leaf, some across a macro, gets a twin of the leaf cell beside it, driven from the same net, so that no
+  # leaf wire grows longer than A's and the latency stays one cell deep. Registers near each other share a twin.
+  set tree_cells [clock_tree_cells $block]
+  set twins 0
+  set moved 0
+  foreach inst $tree_cells {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} continue
+    if {[llength [lmap iterm $loads {expr {[lsearch -exact $tree_cells [$iterm getInst]] < 0 ? [continue] : 1}}]]} continue
+    set xs [lsort -real [lmap iterm $loads {lindex [location_of $iterm] 0}]]
+    set ys [lsort -real [lmap iterm $loads {lindex [location_of $iterm] 1}]]
+    set middle_x [lindex $xs [expr {[llength $xs] / 2}]]
+    set middle_y [lindex $ys [expr {[llength $ys] / 2}]]
+    lassign [location_of $output] x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) > $leaf_reach} {
+      $inst setLocation [expr {round($middle_x * $dbu)}] [expr {round($middle_y * $dbu)}]
+      incr moved
+    }
+    set groups {}
+    foreach iterm $loads {
+      lassign [location_of $iterm] x y
+      if {abs($x - $middle_x) + abs($y - $middle_y) <= $leaf_reach} continue
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] group_x group_y members
+        if {abs($x - $group_x) + abs($y - $group_y) <= $leaf_reach} {
+          lset groups $index [list $group_x $group_y [concat $members [list $iterm]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      lassign $group - - members
+      set name [$inst getName]_twin_$twins
+      set twin [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$twin findITerm [[$output getMTerm] getName]] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lassign [centre_of $members] twin_x twin_y
+      $twin setLocation [expr {round($twin_x * $dbu)}] [expr {round($twin_y * $dbu)}]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+  }
+  puts "$moved leaf cells moved to their registers, $twins leaf twins for registers more than $leaf_reach um from the others"
+
+  global_connect
+  detailed_placement
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   repair_clock_nets

@@ -14,19 +14,20 @@ if {$mode eq "func"} {
 set number [lindex $stage 0]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each net's pins with their places, to find the nets that the repair touches.
+# Each net's pins with their places and cells, to find the nets that the repair touches or resizes.
 proc pin_places {} {
   set places {}
   foreach net [$::block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]"
     }
     dict set places [$net getName] [lsort $pins]
   }
@@ -55,6 +56,7 @@ report_state "routed, extracted" $report
 # changed are taken out, and those nets are routed again around the rest.
 set before [pin_places]
 global_route -start_incremental
+
 if {$mode eq "func"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}$repair_limits

@@ -16,23 +16,11 @@ if {$revision eq "A"} {
   # The clock trees stay where revision A built them, but for their cells in the strip.
   set block [ord::get_db_block]
   set core_top [[$block getCoreArea] yMax]
-  set nets [lmap port {clk axi_clk fe_clk} {[$block findBTerm $port] getNet}]
   set tree_cells {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
-      if {[[$inst getBBox] yMax] <= $core_top && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend tree_cells $inst
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend nets [$output getNet]
-        }
-      }
+  foreach inst [clock_tree_cells $block] {
+    if {[[$inst getBBox] yMax] <= $core_top && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend tree_cells $inst
     }
   }
   puts "[llength $tree_cells] clock tree cells held in place"

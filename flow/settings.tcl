@@ -108,6 +108,7 @@ set lockup_latch sg13g2_dllrq_1
 
 # CLOCK TREE
 set tree_cluster 8                        ;# the libraries' fanout limit
+set leaf_reach 60.0                       ;# revision B: a register this far from the others of its leaf gets a twin
 set macro_tap_least 0.75                  ;# SRAM clock pins ahead of the register leaves, slow corner
 set macro_tap_most 1.0
 set macro_group_buffer sg13g2_buf_16
@@ -192,6 +193,27 @@ proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::extraction_rules
   write_spef $spef
   read_corner_parasitics $spef {slow fast}
+}
+
+# The buffers, inverters and clock gates of the clock trees, from the clock ports down.
+proc clock_tree_cells {block} {
+  set nets [lmap port {clk axi_clk fe_clk} {[$block findBTerm $port] getNet}]
+  set cells {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} continue
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
 }
 
 proc save_stage {number name} {

@@ -35,11 +35,19 @@ set block [ord::get_db_block]
 # NETLIST AND CONSTRAINTS
 # The integrator gets the constraints that the block was signed off with, driving cells included, so they are
 # written in a session of their own and never reach the timing views.
+# A session of its own writes the shift mode's constraints.
+set mode_views [expr {[info exists ::env(MODE_VIEW)] ? $::env(MODE_VIEW) : ""}]
 if {$block_views} {
   write_verilog $views_dir/$design.v
+}
+if {$block_views || $mode_views ne ""} {
+  set mode [expr {$mode_views eq "" ? "func" : $mode_views}]
   set clock_tree_built 1
-  read_sdc $func_sdc
-  write_sdc -map_hpins $views_dir/$design.sdc
+  read_sdc constraints/$design.$mode.sdc
+  write_sdc -map_hpins $views_dir/$design.$mode.sdc
+  if {$mode_views ne ""} {
+    exit
+  }
 }
 
 # ABSTRACT

@@ -292,7 +292,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True, help="the signed-off constraints, for the clocks and clocked ports")
     parser.add_argument("--lef", required=True)
-    parser.add_argument("liberty", nargs="+")
+    parser.add_argument("liberty", nargs="*", help="timing models, whose arcs must match the constraints")
     arguments = parser.parse_args()
 
     report = Report()
