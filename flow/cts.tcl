@@ -115,8 +115,10 @@ if {$revision eq "A"} {
   # A leaf cell far from the registers it drives moves to them. A register that moved away from the others of
   # its leaf, some across a macro, gets a twin of the leaf cell beside it, driven from the same net, so that no
   # leaf wire grows longer than A's and the latency stays one cell deep. Registers near each other share a twin.
+  # Where that net already has the libraries' fanout of 8, the twin hangs behind the leaf cell instead.
   set tree_cells [clock_tree_cells $block]
   set twins 0
+  set chained 0
   set moved 0
   foreach inst $tree_cells {
     set master [$inst getMaster]
@@ -158,7 +160,12 @@ if {$revision eq "A"} {
       set twin [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
-      [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      set source [$input getNet]
+      if {[llength [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= $tree_cluster} {
+        set source [$output getNet]
+        incr chained
+      }
+      [$twin findITerm [[$input getMTerm] getName]] connect $source
       [$twin findITerm [[$output getMTerm] getName]] connect $net
       foreach iterm $members {
         $iterm disconnect
@@ -170,7 +177,8 @@ if {$revision eq "A"} {
       incr twins
     }
   }
-  puts "$moved leaf cells moved to their registers, $twins leaf twins for registers more than $leaf_reach um from the others"
+  puts "$moved leaf cells moved to their registers, $twins leaf twins for registers more than $leaf_reach um from the others,\
+    $chained of them behind the leaf cell, whose driver had $tree_cluster loads"
 
   global_connect
   detailed_placement

@@ -24,9 +24,20 @@ if {$revision eq "A"} {
     }
   }
   puts "[llength $tree_cells] clock tree cells held in place"
+
   global_placement -incremental -density $place_density_b
   foreach inst $tree_cells {
     $inst setPlacementStatus PLACED
+  }
+
+  # Every port keeps the one buffer that revision A gave it, whatever the repairs below find.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
   }
 }
 
