@@ -115,7 +115,8 @@ if {$revision eq "A"} {
   # A leaf cell far from the registers it drives moves to them. A register that moved away from the others of
   # its leaf, some across a macro, gets a twin of the leaf cell beside it, driven from the same net, so that no
   # leaf wire grows longer than A's and the latency stays one cell deep. Registers near each other share a twin.
-  # Where that net already has the libraries' fanout of 8, the twin hangs behind the leaf cell instead.
+  # Where that net already has the libraries' fanout of 8, a strong buffer beside the leaf cell, behind it,
+  # drives them instead, so that the leaf's own wires stay short.
   set tree_cells [clock_tree_cells $block]
   set twins 0
   set chained 0
@@ -157,28 +158,31 @@ if {$revision eq "A"} {
     foreach group $groups {
       lassign $group - - members
       set name [$inst getName]_twin_$twins
-      set twin [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
       set source [$input getNet]
+      lassign [centre_of $members] twin_x twin_y
+      set twin_master $master
       if {[llength [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= $tree_cluster} {
         set source [$output getNet]
+        set twin_master [[ord::get_db] findMaster $macro_tap_buffer]
+        lassign [location_of $output] twin_x twin_y
         incr chained
       }
-      [$twin findITerm [[$input getMTerm] getName]] connect $source
-      [$twin findITerm [[$output getMTerm] getName]] connect $net
+      set twin [odb::dbInst_create $block $twin_master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$twin findITerm A] connect $source
+      [$twin findITerm [expr {[string match *inv* [$twin_master getName]] ? "Y" : "X"}]] connect $net
       foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
       }
-      lassign [centre_of $members] twin_x twin_y
       $twin setLocation [expr {round($twin_x * $dbu)}] [expr {round($twin_y * $dbu)}]
       $twin setPlacementStatus PLACED
       incr twins
     }
   }
   puts "$moved leaf cells moved to their registers, $twins leaf twins for registers more than $leaf_reach um from the others,\
-    $chained of them behind the leaf cell, whose driver had $tree_cluster loads"
+    $chained of them buffers behind the leaf cell, whose driver had $tree_cluster loads"
 
   global_connect
   detailed_placement
