@@ -30,15 +30,22 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-# The whole sign-off of both revisions from a clean checkout. Each revision then gets the project's own checks
-# that sign-off does not make (scan shift on the routed netlist, the routed floorplan and utilization check,
-# the clock report at the SRAM pins and port registers, the strict antenna deck, equivalence of the routed
-# netlist, the flow's slack beside sign-off's) and its hand-off views with their check. The four-state reset
-# run is of the RTL, which both revisions share. Last, the pins of the two revisions are compared.
+# The whole sign-off of both revisions from a clean checkout. Revision B is built from revision A's layout,
+# and then both are signed off side by side. Each revision then gets the project's own checks that sign-off
+# does not make (scan shift on the routed netlist, the routed floorplan and utilization check, the clock report
+# at the SRAM pins and port registers, the strict antenna deck, equivalence of the routed netlist, the flow's
+# slack beside sign-off's, the added cells) and its hand-off views with their check. The four-state reset run
+# is of the RTL, which both revisions share. Last, the pins of the two revisions are compared.
 signoff:
-	$(MAKE) signoff-revision REVISION=A
-	$(MAKE) signoff-revision REVISION=B
+	$(MAKE) gds REVISION=A
+	$(MAKE) gds REVISION=B
+	$(MAKE) -j2 signoff-revision-A signoff-revision-B SIGNOFF_FLAGS="-j 7 $(SIGNOFF_FLAGS)"
 	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault
+
+signoff-revision-%:
+	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff_$*.log 2>&1 \
+	  || { tail -40 $(BUILD_DIR)/signoff_$*.log; exit 1; }
+	@grep -h "^SIGNOFF\|PASS\|FAIL" $(BUILD_DIR)/signoff_$*.log | grep -v "^ " | tail -40
 
 signoff-revision: feed-points-check signoff-$(REVISION)
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v

@@ -726,9 +726,13 @@ revision as a parameter, and keeps A's netlist but for buffers and cell sizes.
   feasible density, 0.55). The clock trees' cells stay where A put them, but for those in the
   strip. The routability mode is left off in B, because its cell inflation pushed the capture
   logic away from its RAMs and left 36 gcell edges over capacity at the edge gaps.
-- The trees are kept and their moved wires repaired. Setup, hold, slew and capacitance are
-  repaired by buffering and sizing alone, without rebuilding logic or swapping pins. Routing,
-  the two ECO rounds, fill and the GDS follow as for A.
+- The trees are kept. A leaf cell more than 60 um from its registers moves to them, and
+  registers that moved more than 60 um away from the rest of their leaf get a twin of the
+  leaf cell beside them, driven from the same net, or a buffer behind the leaf cell where
+  that net already has 8 loads. Every port keeps its buffer.
+- Setup, hold, slew and capacitance are repaired by buffering and sizing alone, without
+  rebuilding logic or swapping pins. Routing, the two ECO rounds, fill and the GDS follow as
+  for A.
 
 Scan
 ----
