@@ -113,14 +113,68 @@ if {$revision eq "A"} {
   source flow/tree.tcl
 } else {
   # A leaf cell far from the registers it drives moves to them. A register that moved away from the others of
-  # its leaf, some across a macro, gets a twin of the leaf cell beside it, driven from the same net, so that no
-  # leaf wire grows longer than A's and the latency stays one cell deep. Registers near each other share a twin.
-  # Where that net already has the libraries' fanout of 8, a strong buffer beside the leaf cell, behind it,
-  # drives them instead, so that the leaf's own wires stay short.
+  # its leaf, some across a macro, gets a twin of the leaf cell beside it, so that no leaf wire grows longer
+  # than A's. Registers near each other share a twin. The twin hangs from the nearest tree net of the leaf's
+  # own depth, phase and clock gate that has room under the fanout of 8, so that its latency is the leaf's.
+  # Where no such net has room, a strong buffer behind the leaf cell drives them.
   set tree_cells [clock_tree_cells $block]
   set twins 0
   set chained 0
   set moved 0
+
+  # Each tree net with its depth, phase and the clock gate or port above it, to find a net that can drive a
+  # twin with the same latency.
+  set levels [dict create]
+  set queue {}
+  foreach port {clk axi_clk fe_clk} {
+    set net [[$block findBTerm $port] getNet]
+    dict set levels [$net getName] [list 0 0 $port]
+    lappend queue $net
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [dict get $levels [$net getName]] depth phase domain
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $name]} continue
+      set child [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? [$pin getNet] : [continue]}}] 0]
+      if {$child eq "" || [dict exists $levels [$child getName]]} continue
+      set child_phase [expr {[string match sg13g2_inv_* $name] ? 1 - $phase : $phase}]
+      set child_domain [expr {[string match *lgcp* $name] ? [$inst getName] : $domain}]
+      dict set levels [$child getName] [list [expr {$depth + 1}] $child_phase $child_domain]
+      lappend queue $child
+    }
+  }
+
+  # The tree net of a depth, phase and domain, with room for one load more, whose driver is nearest a place.
+  proc roomy_net {level x y} {
+    set best ""
+    set best_distance 1e9
+    dict for {name entry} $::levels {
+      if {$entry ne $level} continue
+      set net [$::block findNet $name]
+      set driver ""
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads >= $::tree_cluster} continue
+      lassign [location_of $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
   foreach inst $tree_cells {
     set master [$inst getMaster]
     if {![regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
@@ -158,13 +212,12 @@ if {$revision eq "A"} {
     foreach group $groups {
       lassign $group - - members
       set name [$inst getName]_twin_$twins
-      set source [$input getNet]
       lassign [centre_of $members] twin_x twin_y
       set twin_master $master
-      if {[llength [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] >= $tree_cluster} {
+      set source [roomy_net [dict get $levels [[$input getNet] getName]] $twin_x $twin_y]
+      if {$source eq ""} {
         set source [$output getNet]
         set twin_master [[ord::get_db] findMaster $macro_tap_buffer]
-        lassign [location_of $output] twin_x twin_y
         incr chained
       }
       set twin [odb::dbInst_create $block $twin_master $name]
@@ -182,7 +235,7 @@ if {$revision eq "A"} {
     }
   }
   puts "$moved leaf cells moved to their registers, $twins leaf twins for registers more than $leaf_reach um from the others,\
-    $chained of them buffers behind the leaf cell, whose driver had $tree_cluster loads"
+    $chained of them buffers behind the leaf cell, for want of a tree net with room"
 
   global_connect
   detailed_placement

@@ -189,9 +189,22 @@ proc read_corner_parasitics {spef corners {prefix ""}} {
   }
 }
 
+# The routed wires are extracted by OpenROAD from a DEF, as sign-off extracts them. The router's own extractor
+# read 2.2% more capacitance with the same rules (7% on the median net), which put the flow's setup slack up
+# to 0.12 ns below sign-off's.
+proc extract_wires {spef} {
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  if {[catch {exec openroad -no_splash -threads $::threads -exit flow/extract.tcl > [file rootname $spef]_extract.log 2>@1} error]} {
+    error "extraction of $def failed, see [file rootname $spef]_extract.log: $error"
+  }
+  file delete $def
+}
+
 proc extract_corners {spef} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
+  extract_wires $spef
   read_corner_parasitics $spef {slow fast}
 }
 

@@ -6,20 +6,16 @@ file mkdir $views_dir
 
 # CORNER
 # Only one corner is loaded, because with several in one session every timing view gets the slow corner's
-# clock-to-output. The kit's extraction rules are nominal, so max and min RC scale their capacitance by 1.12 and
-# 0.88, the spread of the kit's other rule sets, as the sign-off extraction does.
+# clock-to-output.
 switch $corner {
   slow_1p08V_125C {
     set libs $slow_libs
-    set capacitance_scale 1.12
   }
   typ_1p20V_25C {
     set libs $typ_libs
-    set capacitance_scale 1
   }
   fast_1p32V_m40C {
     set libs $fast_libs
-    set capacitance_scale 0.88
   }
   default {
     error "no views for corner $corner"
@@ -100,38 +96,9 @@ if {$block_views} {
 }
 
 # PARASITICS
-# The layout stages leave the wire estimate's via resistance in the database, a tenth of the technology LEF's,
-# so the cut layers take the LEF's values again before extraction.
-set tech [ord::get_db_tech]
-set channel [open $tech_lef]
-set layer NULL
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-    set layer [$tech findLayer $name]
-  } elseif {[regexp {^\s*END\s} $line]} {
-    set layer NULL
-  } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-    $layer setResistance $ohms
-  }
-}
-close $channel
-
-set spef $views_dir/${design}_$corner.spef
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $spef.nominal
-
-set channel [open $spef.nominal]
-set text [read $channel]
-close $channel
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $capacitance_scale PF" text]} {
-  error "no capacitance unit in $spef.nominal"
-}
-set channel [open $spef w]
-puts -nonewline $channel $text
-close $channel
-file delete $spef.nominal
-read_spef $spef
+# Each corner's view gets the final layout's extracted wires with that corner's capacitance scale.
+read_corner_parasitics $stage_dir/final.spef [lindex [split $corner _] 0] $views_dir/$design
+file rename -force $views_dir/${design}_[lindex [split $corner _] 0].spef $views_dir/${design}_$corner.spef
 
 # TIMING MODEL
 # The constraints are the functional ones without the driving cells, which the model would otherwise count into
