@@ -8,7 +8,7 @@ DESIGN := gnss_engine
 PYTHON ?= python3
 THREADS ?= 8
 comma := ,
-FLOW_COMMON := flow/settings.tcl flow/wire_rc.tcl
+FLOW_COMMON := flow/settings.tcl flow/wire_rc.tcl flow/extract.tcl
 
 SYNTH ?= gatesyn
 PNR ?= laypnr
