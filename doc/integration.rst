@@ -1,46 +1,102 @@
 Integration notes
 =================
 
-``gnss_engine`` is delivered as a hard block with its GDS, LEF, Liberty timing models for
-the slow, typical and fast corners, netlist, SPEF and SDC (``make views``). This note gives
-what the chip must provide around it. Ports and registers are in doc/interface.rst.
+``gnss_engine`` is delivered as a hard block in two revisions from one netlist, each with
+its GDS, LEF, Liberty timing models for the slow, typical and fast corners, netlist, SPEF for
+each corner and SDC for each mode (``make views``). This note gives what the chip must
+provide around it. Ports and registers are in doc/interface.rst.
 
 Outline and pins
 ----------------
 
-Revision A is an L of 2,368.80 x 1,481.76 um with a notch of 947.52 x 665.28 um at its
-south-west corner, left to the front end's ADC and decimator. Nothing of the block is drawn
-inside the notch. Pins are 0.2 x 0.72 um and reach the outline.
+Both revisions are an L with a notch of 947.52 x 665.28 um at the south-west corner, left to
+the front end's ADC and decimator. Nothing of the block is drawn inside the notch. Revision B
+is revision A less a strip of 15 rows (56.70 um) along the north edge, which the MCU
+subsystem takes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Bounding box
+     - Rows used by cells
+   * - A
+     - 2,368.80 x 1,481.76 um
+     - 50%
+   * - B
+     - 2,368.80 x 1,425.06 um
+     - 55%
+
+Pins are 0.2 x 0.72 um and reach the outline. Every pin on the east, south and notch edges
+stands at the same place in both revisions. The north pins keep their order, x positions,
+layer and shape, and move down with the edge by exactly 56.70 um (``scripts/pin_compare.py``
+holds both revisions' DEFs and abstracts to this). Positions are pin centres, from the die's
+lower left corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Ports
-     - Layer
-     - Pitch
+     - Ports, in order
+     - Layer, pitch
+     - Position
    * - north
-     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_aresetn``, every ``axi_*`` port, centred on the die
-     - Metal4
-     - 4.8 um
+     - ``clk``, ``rst_n``, ``axi_clk``, ``axi_aresetn``, then every ``axi_*`` port, lowest bit
+       first, ending with ``axi_rready``
+     - Metal4, 4.8 um
+     - x 908.64 to 1,460.64 um; y 1,481.40 um in A, 1,424.70 um in B
    * - east
-     - ``trigger``, ``timestamp[31:0]``, ``irq``, facing the solver, about 430 um below the
-       north edge
-     - Metal3
-     - 2.52 um
+     - ``trigger``, ``timestamp[31:0]``, ``irq``, facing the solver
+     - Metal3, 2.52 um
+     - x 2,368.44 um; y 1,049.16 to 1,132.32 um
    * - notch, top edge
      - ``fe_clk``, ``fe_rst_n``, ``fe_valid``, ``fe_i[1:0]``, ``fe_q[1:0]``, between
        ``u_capture_ram0`` and the inner corner
-     - Metal4
-     - 4.8 um
+     - Metal4, 4.8 um
+     - x 860.64 to 889.44 um; y 665.64 um
    * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``, in the lower leg's west
        channel
-     - Metal4
-     - 4.8 um
+     - Metal4, 4.8 um
+     - x 973.44 to 1,055.04 um; y 0.36 um
 
-Revision B gives up a strip along the north edge. Its north pins move down with the edge and
-keep their order and x positions. Every pin on the other edges stays exactly where it is.
+Views
+-----
+
+``make views`` writes the views of the revision that ``REVISION`` names to
+``build/gnss_engine/A/views`` or ``build/gnss_engine/B/views``, and ``make views-check``
+holds them to the netlist. The GDS is ``build/gnss_engine/A/final.gds`` or
+``build/gnss_engine/B/final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Abstract
+     - ``gnss_engine.lef``
+     - The L on the OVERLAP layer, pins, and obstructions on Metal1 to Metal5 and TopMetal1.
+   * - Timing models
+     - ``gnss_engine_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - Chip-level timing at each corner, each written in a session with its corner alone. They
+       carry no driving cell at the inputs, so the chip's own drivers count once.
+   * - Netlist
+     - ``gnss_engine.v``
+     - The routed netlist with scan, for flat timing and gate-level simulation.
+   * - Parasitics
+     - ``gnss_engine_<corner>.spef``
+     - For flat timing with the netlist, capacitance scaled 1.12 at the slow corner and 0.88 at
+       the fast one.
+   * - Constraints
+     - ``gnss_engine.func.sdc``, ``gnss_engine.shift.sdc``
+     - The constraints each mode was signed off with.
+
+The SDC refers the port delays to the register clock pins inside the block, by the sign-off
+tool's helper, and names the block's ports as top-level ports. It therefore suits flat timing
+of our netlist with its SPEF, to repeat the block's sign-off, and not timing at the chip's
+top. At the chip level the timing models stand in for the block, and the chip's own
+constraints apply at our pins.
 
 Clocks and resets
 -----------------
@@ -53,9 +109,10 @@ Clocks and resets
   and the block's Liberty model does not show these internal paths to chip-level timing.
 - ``fe_clk`` (16.384 MHz) is asynchronous to both and crosses through a FIFO.
 - Inside the block each clock reaches its registers about 2.1 ns after the pin at the slow
-  corner and 0.9 ns at the fast corner. ``axi_clk`` and ``fe_clk`` are delayed at their roots
-  to meet ``clk``'s arrival. The SRAM clock pins are tapped 0.76 to 0.98 ns ahead of the
-  registers.
+  corner and 1.0 ns at the fast corner, in both revisions. ``axi_clk`` and ``fe_clk`` are
+  delayed at their roots to meet ``clk``'s arrival. The SRAM clock pins are tapped 0.80 to
+  0.90 ns ahead of the registers in revision A and 0.67 to 0.85 ns in revision B (r08, slow
+  corner).
 - Each reset is active low and is held low for at least 300 ns. ``rst_n`` and
   ``axi_aresetn`` are synchronized inside the block on both edges, so ``clk`` and ``axi_clk``
   must run while they are low. ``fe_rst_n`` acts at once and is released through its own
@@ -102,18 +159,24 @@ Power
 
 - Supplies ``VDD`` (1.2 V) and ``VSS``. The block's supply pins are vertical TopMetal1 straps,
   4 um wide, 75.6 um apart for each net, ``VSS`` at x = 45.48 + 75.6 k um and ``VDD`` at
-  x = 83.28 + 75.6 k um. Over the notch's columns they start above the notch.
+  x = 83.28 + 75.6 k um, in both revisions. Over the notch's columns they start above the
+  notch. In revision B they end at the lower north edge.
 - TopMetal2 is the chip's. The block's IR check assumed chip straps on TopMetal2 every
   151.2 um (40 rows), a ``VDD`` strap at y = 75.6 + 151.2 k um and a ``VSS`` strap at
   y = 151.2 k um, each joined to every TopMetal1 strap of its net that it crosses. The
-  feed points are written by ``scripts/feed_points.py``.
-- With those feed points the block's own static drop is 0.069% of the supply on the
-  workload (28.9 mW at the typical corner). The specification's 3% is for the whole path, so
-  the chip's grid down to our pins may take the rest.
+  feed points are written by ``scripts/feed_points.py`` for each revision.
+- With those feed points the block's own static drop is 0.070% of the supply in revision A
+  and 0.067% in revision B, on the workload (29.40 mW and 29.73 mW at the typical corner,
+  r08). The specification's 3% is for the whole path, so the chip's grid down to our pins
+  may take the rest.
 - Signals use Metal1 to Metal5. The chip may route over the block on TopMetal2 only.
 
-Known points
-------------
+What the chip must still do
+---------------------------
 
-- The router's own checker reports the sample port's pins as touching the notch boundary.
-  The pins must reach the edge. Sign-off's routing check and the kit's DRC deck are clean.
+- Fill and the density rules. The block's GDS holds no metal or active fill, and the kit's
+  density rules were not run on it. Fill and the density check belong to the chip's
+  assembly.
+- The chip's DRC and LVS with the block's GDS in place, and the seal ring and pads.
+- The TopMetal2 grid with feed points at least as dense as the ones assumed above.
+- Clock and reset as set out above, with the ``clk`` to ``axi_clk`` skew held to 150 ps.

@@ -90,6 +90,51 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 708,394
      - 49.7%
 
+   * - r07 A, flow aligned with sign-off, sign-off
+     - dd8f2af
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 46,495 placed
+     - +1.144
+     - 0
+     - +0.141
+     - 3 edges, 1 track each
+     - 0 (deck), 0 (router)
+     - 710,949
+     - 49.9%
+   * - r07 B, first build, sign-off
+     - dd8f2af
+     - GDS, whole sign-off: SIGNOFF FAIL (clock slew)
+     - 46,714 placed
+     - +0.338
+     - 0
+     - +0.140
+     - 1 edge
+     - 0 (deck), 0 (router)
+     - 710,682
+     - 55.1%
+   * - r08 A, release
+     - e731735
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 46,505 placed
+     - +1.144
+     - 0
+     - +0.136
+     - 3 edges, 1 track each
+     - 0 (deck), 0 (router)
+     - 711,111
+     - 49.9%
+   * - r08 B, release
+     - e731735
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 47,335 placed
+     - +0.282
+     - 0
+     - +0.139
+     - 3 edges, 1 track each
+     - 0 (deck), 0 (router)
+     - 714,703
+     - 55.4%
+
 Records of the runs that decided something:
 
 - r01_width_study.rst
@@ -97,3 +142,4 @@ Records of the runs that decided something:
 - r04_first_full_pass.rst
 - r05_frozen_outline.rst
 - r06_second_review.rst
+- r07_r08_closure.rst
