@@ -6,6 +6,10 @@ signed off with ``signoff`` 1.6d. Both layouts are built by commit e731735 (run 
 git tag ``release-1.0`` marks the commit that holds this note, the run records and
 ``runs/signoff.csv``.
 
+``make signoff`` from a clean clone of b862442 rebuilt both revisions from synthesis, signed
+both off with the record check, ran the project's own checks and the pin comparison, and
+built the views, in 44 minutes.
+
 What is delivered
 -----------------
 
@@ -28,8 +32,8 @@ For each revision, built by ``make signoff`` into ``build/gnss_engine/A`` and
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - ``signoff run --release``
-     - see below
-     - see below
+     - SIGNOFF PASS, 30 checks, record included
+     - SIGNOFF PASS, 31 checks, record included
    * - Setup, hold slack
      - +1.144 ns, +0.136 ns (func, fast)
      - +0.282 ns, +0.139 ns (shift, fast)
@@ -55,6 +59,8 @@ Not run:
   sign-off's STA of mode ``shift``.
 - Chip-level DRC and LVS with the block in place, and timing of the block's Liberty models in
   a chip.
+- The kit's extra DRC rules in the release runs. Sign-off leaves them out of a release of over
+  10,000 cells. They ran, and passed, in r08's recorded runs of both revisions.
 
 Listed and open:
 

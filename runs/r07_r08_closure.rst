@@ -187,6 +187,9 @@ Each twin now hangs from the nearest tree net of the leaf's depth, phase and clo
 has room under the fanout of 8, so that its latency is the leaf's: 99 twins, none behind a
 leaf, worst register clock slew 66 ps at the typical corner.
 
+Revision B gives up 133,440 um² of rows (1,424,115 to 1,290,675 um²), 9.4% of A's rows and
+18.7% of A's free row area (rows less cells, 713,004 um²). Its cells take 55.4% of its rows.
+
 Holding every register in place during B's placement as well was tried and left an edge 13
 tracks over, so it was dropped. Routability-driven placement left 36 edges.
 
@@ -319,11 +322,21 @@ Sign-off, r08
 
 .. code-block:: text
 
+   gnss_engine (A), --release:
+   PASS  goals        2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS gnss_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   gnss_engine_b (B), --record:
    PASS  frozen       2 of 2 items passed
    PASS  clocks       16 of 16 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        42 of 42 items passed
    SIGNOFF PASS gnss_engine_b: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run --release`` then passed for both: A with 30 checks and B with 31, the record
+check included. At a release of over 10,000 cells sign-off leaves out the kit's extra DRC
+rules, which ran and passed in the recorded runs.
 
 Own checks on r08: scan shift through all eight chains, the routed floorplan check, the
 views check, the strict antenna deck (0 markers) and equivalence of each routed netlist to the
@@ -348,3 +361,7 @@ The pin comparison:
    PINS PASS (DEF and LEF): 59 pins on the east, south and notch edges identical (east 34, notch 7, south 18), 116 north pins in the same order, x, layer and shape, 56.70 um lower
 
 Not run: the kit's cell Liberty 0.1.4 on r08, density rules and fill.
+
+``make signoff`` from a clean clone of b862442 rebuilt both layouts with the same cell counts
+(46,505 and 47,335), signed both off again with the record check (A 30 checks, B 31) and
+passed every own check, in 2,662 s.
