@@ -1,80 +1,99 @@
-# METAL-ONLY ECO
-# An ECO is a folder in eco/ with a layout patch and the RTL change that it makes, as a patch against rtl/. It
-# starts from a copy of revision A's routed database and builds in a stage folder of its own, so that A's
-# layout, its RTL and its netlist stay as they are. The RTL is patched in a copy under that folder.
-ECO ?= rehearsal
-ECO_METAL_REVISION ?= 1
-ECO_REVISION := A_eco
-ECO_DIR := $(BUILD_DIR)/$(DESIGN)/$(ECO_REVISION)
-ECO_BASE_DIR ?= $(BUILD_DIR)/$(DESIGN)/A
-ECO_LAYOUT_PATCH := eco/$(ECO)/layout.patch
-ECO_RTL_PATCH := eco/$(ECO)/rtl.patch
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+# METAL-ONLY RELEASE
+# Release 1.3 is release 1.2's routed layout of each revision with a fix in metal and vias alone. With LAYOUT=eco
+# (the default) the final layout of a revision comes from that base and its patch in eco/, and every check that
+# reads $(STAGE_DIR)/final.* reads the ECO. LAYOUT=flow builds the layout from the RTL by the stages of tools.mk,
+# for a release with new base layers.
+ECO ?= window_slverr
+ECO_PATCH = eco/$(ECO)/layout_$(REVISION).patch
 
+# BASE LAYERS
+# The base is built from release 1.2's commit in a folder of its own, by that commit's own make and scripts, so
+# that the released design stays buildable and nothing of today's tree leaks into it. The sub-make is given a
+# clean environment, since the variables of this make would otherwise reach it.
+BASE_RELEASE := 1.2
+BASE_COMMIT := df4582b
+BASE_ROOT := $(BUILD_DIR)/release_$(BASE_RELEASE)
+BASE_LAYOUTS := $(BASE_ROOT)/build/$(DESIGN)
+BASE_HASHES := runs/release_1_2_base.sha256
+BASE_THREADS ?= 8
+BASE_MAKE = cd $(BASE_ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BUILD_DIR -u REVISION \
+  -u STAGE_DIR -u SYNTH_DIR -u THREADS $(MAKE) --no-print-directory THREADS=$(BASE_THREADS)
+
+.PHONY: base-layers metal-eco eco-base-check eco-base-fault eco-rtl-check metal-eco-fault
+.PRECIOUS: $(BASE_LAYOUTS)/%/final.gds
+
+$(BASE_ROOT)/.commit:
+	rm -rf $(BASE_ROOT) && mkdir -p $(BASE_ROOT)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)
+	git rev-parse $(BASE_COMMIT) > $@
+
+# Revision B's base is built from A's, so the two are made in turn.
+$(BASE_LAYOUTS)/A/final.gds: $(BASE_ROOT)/.commit
+	$(BASE_MAKE) gds REVISION=A > $(BASE_ROOT)/base_A.log 2>&1 || { tail -30 $(BASE_ROOT)/base_A.log; exit 1; }
+
+$(BASE_LAYOUTS)/B/final.gds: $(BASE_ROOT)/.commit $(BASE_LAYOUTS)/A/final.gds
+	$(BASE_MAKE) gds REVISION=B > $(BASE_ROOT)/base_B.log 2>&1 || { tail -30 $(BASE_ROOT)/base_B.log; exit 1; }
+
+base-layers: $(BASE_LAYOUTS)/$(REVISION)/final.gds
+
+# The base must be release 1.2's layout exactly, so its DEF and GDS are compared with r10's by the hashes that
+# the run record gives. The GDS hash leaves out the dates in its headers.
+define base_check
+	$(PYTHON) scripts/layout_hash.py --check $(1) $(2)/final.def=$(3)/final.def $(2)/final.gds=$(3)/final.gds
+endef
+
+eco-base-check: $(BASE_LAYOUTS)/$(REVISION)/final.gds
+	$(call base_check,$(BASE_HASHES),$(REVISION),$(BASE_LAYOUTS)/$(REVISION))
+
+# A base whose DEF has one cell moved by one site must be refused, and its GDS, written at another date than
+# the recorded one, must match.
+ECO_BASE_CASE_DIR = $(BUILD_DIR)/eco_base_bad
+eco-base-fault:
+	$(PYTHON) tests/cases/eco_base_bad/make_case.py $(ECO_BASE_CASE_DIR)
+	@$(call base_check,$(ECO_BASE_CASE_DIR)/base.sha256,A,$(ECO_BASE_CASE_DIR)) > $(ECO_BASE_CASE_DIR)/check.txt; \
+	  status=$$?; cat $(ECO_BASE_CASE_DIR)/check.txt; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL A/final.def" $(ECO_BASE_CASE_DIR)/check.txt \
+	    && grep -q "^base A/final.gds matches" $(ECO_BASE_CASE_DIR)/check.txt \
+	    || { echo "the base check ended with $$status on a base with a moved cell"; exit 1; }; \
+	  echo "the base check refuses a changed base as expected"
+
+# RTL CHANGE
+# eco/NAME/rtl.patch is the fix as a diff of rtl/ against the base's commit, and must stay that diff.
+eco-rtl-check:
+	git diff --no-prefix --no-color $(BASE_COMMIT) -- rtl/ > $(BUILD_DIR)/rtl_since_base.patch
+	diff eco/$(ECO)/rtl.patch $(BUILD_DIR)/rtl_since_base.patch && echo "eco/$(ECO)/rtl.patch is the RTL change since $(BASE_COMMIT)"
+
+# ECO STAGE
 # The router cures antennas with cells of its own unless it is held to metal bridges.
-ECO_PNR_RUN = REVISION=$(ECO_REVISION) ECO_PATCH=$(1) ECO_ROUTE_OPTIONS=-bridge_antennas $(PNR) -exit flow/metal_eco.tcl
+ECO_PNR_RUN = REVISION=$(1) ECO_PATCH=$(2) ECO_ROUTE_OPTIONS=-bridge_antennas $(PNR) -exit flow/metal_eco.tcl
 
-.PHONY: metal-eco metal-eco-gds eco-rtl eco-synth eco-eqcheck eco-build signoff-eco metal-eco-fault
+ifeq ($(LAYOUT),eco)
+$(STAGE_DIR)/11_base.odb: $(BASE_LAYOUTS)/$(REVISION)/final.gds $(BASE_HASHES) scripts/layout_hash.py
+	@mkdir -p $(STAGE_DIR)
+	$(call base_check,$(BASE_HASHES),$(REVISION),$(BASE_LAYOUTS)/$(REVISION)) > $(STAGE_DIR)/base_check.txt \
+	  || { cat $(STAGE_DIR)/base_check.txt; exit 1; }
+	@cat $(STAGE_DIR)/base_check.txt
+	cp $(BASE_LAYOUTS)/$(REVISION)/final.odb $@
 
-$(ECO_DIR)/11_base.odb: $(ECO_BASE_DIR)/final.odb
-	@mkdir -p $(ECO_DIR)
-	cp $< $@
+$(STAGE_DIR)/final.inputs: $(STAGE_DIR)/11_base.odb $(ECO_PATCH) flow/metal_eco.tcl $(FLOW_COMMON) $(SDC_INPUTS) FORCE
+	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
 
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(ECO_DIR)/11_base.odb $(ECO_LAYOUT_PATCH) \
-  flow/metal_eco.tcl $(FLOW_COMMON) $(SDC_INPUTS)
-	$(call ECO_PNR_RUN,$(ECO_LAYOUT_PATCH)) > $(ECO_DIR)/metal_eco.log 2>&1 \
-	  || { grep -h "^REFUSED\|^FAULT" $(ECO_DIR)/metal_eco.log; tail -5 $(ECO_DIR)/metal_eco.log; exit 1; }
-	@grep -h "^metal ECO" $(ECO_DIR)/metal_eco.log
-	@grep -h "^== [ra]\|^worst slack\|^tns" $(ECO_DIR)/12_metal_eco_timing.txt
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/final.inputs
+	$(call ECO_PNR_RUN,$(REVISION),$(ECO_PATCH)) > $(STAGE_DIR)/metal_eco.log 2>&1 \
+	  || { grep -h "^REFUSED\|^FAULT" $(STAGE_DIR)/metal_eco.log; tail -5 $(STAGE_DIR)/metal_eco.log; exit 1; }
+	@grep -h "^metal ECO" $(STAGE_DIR)/metal_eco.log
+	@cat $(STAGE_DIR)/12_metal_eco_report.txt
+endif
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def scripts/merge_gds.py
-	$(PYTHON) scripts/merge_gds.py $< $(ECO_DIR)/final_partial.gds && mv $(ECO_DIR)/final_partial.gds $@
-
-metal-eco: $(ECO_DIR)/final.def
-metal-eco-gds: $(ECO_DIR)/final.gds
-
-# PATCHED RTL
-# The copy of rtl/ takes the ECO's patch, and a design description beside it names the copy. The testbench gets
-# the metal revision that the layout patch sets.
-$(ECO_DIR)/design.json: design.json $(RTL_FILES) $(ECO_RTL_PATCH)
-	@mkdir -p $(ECO_DIR)
-	rm -rf $(ECO_DIR)/rtl && cp -r rtl $(ECO_DIR)/rtl
-	patch --batch --forward --no-backup-if-mismatch -d $(ECO_DIR) -p1 < $(ECO_RTL_PATCH)
-	$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
-	  design["files"] = [sys.argv[1] + "/" + name for name in design["files"]]; \
-	  design["bench"]["plusargs"] = [entry + " +metal_revision=" + sys.argv[2] for entry in design["bench"]["plusargs"]]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_DIR) $(ECO_METAL_REVISION) $@
-
-eco-rtl: $(ECO_DIR)/design.json
-
-# The synthesis of tools.mk, on the patched copy and into the ECO's own folder.
-eco-synth: $(ECO_DIR)/design.json
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
-
-# EQUIVALENCE
-# The ECO's routed netlist against the patched RTL, by the equivalence rule of tools.mk in the ECO's folder. The
-# patched netlist and RTL are named by EQ_SYNTH_DIR and EQ_RTL_FILES, since SYNTH_DIR and RTL_FILES would also
-# change the inputs of revision A's stages.
-eco-eqcheck: $(ECO_DIR)/final.odb eco-synth
-	$(MAKE) --no-print-directory eqcheck EQ_DB=$(ECO_DIR)/final.odb EQ_DIR=$(realpath $(ECO_DIR))/eqcheck \
-	  EQ_SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_RTL_FILES="$(ECO_RTL_FILES)"
-
-eco-build: metal-eco-gds eco-synth eco-eqcheck
-
-# SIGN-OFF OF THE ECO
-# Its configuration names build/ and starts the frozen comparison from revision A's routed DEF.
-signoff-eco: $(ECO_DIR)/final.gds eco-synth $(ECO_BASE_DIR)/final.def
-	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
+metal-eco: $(STAGE_DIR)/final.def
 
 # PLANTED FAULT
 # A patch that resizes one cell and adds another must be refused, with one line for each. The refusal comes
 # before the database is read, so the case needs no layout.
-ECO_FAULT_DIR = $(BUILD_DIR)/$(DESIGN)/$(ECO_REVISION)_fault
+ECO_FAULT_DIR = $(BUILD_DIR)/$(DESIGN)/$(REVISION)_eco_fault
 metal-eco-fault:
 	@mkdir -p $(ECO_FAULT_DIR)
-	@$(call ECO_PNR_RUN,tests/cases/metal_eco_bad/bad.patch) > $(ECO_FAULT_DIR)/metal_eco_bad.log 2>&1 \
+	@$(call ECO_PNR_RUN,$(REVISION)_eco_fault,tests/cases/metal_eco_bad/bad.patch) > $(ECO_FAULT_DIR)/metal_eco_bad.log 2>&1 \
 	  && { echo "the metal ECO took a patch that changes cells"; exit 1; }; \
 	  while read -r pattern; do \
 	    grep -qE "$$pattern" $(ECO_FAULT_DIR)/metal_eco_bad.log || { echo "metal ECO refusal missed: $$pattern"; exit 1; }; \

@@ -10,7 +10,7 @@ GATESIM_SPEF_DIR ?= $(BUILD_DIR)/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_
 GATESIM_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 GATESIM_THREADS ?= 4
 GATESIM_SIM ?= poppy sim
-METAL_REVISION ?= 0
+METAL_REVISION ?= 1
 
 # Without FUNCTIONAL the kit's SRAM models keep their specify blocks.
 GATESIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -62,7 +62,8 @@ $(GATESIM_DIR)/chains.args: $(GATESIM_DIR)/netlist.inputs
 
 # ONE RUN
 # $(1) run name, $(2) corner, $(3) scope of the block, $(4) sources, tops and plusargs, $(5) the bench's pass line,
-# $(6) SDF, $(7) netlist, $(8) a dash where a failed verdict must not stop make.
+# $(6) SDF, $(7) netlist, $(8) a dash where a failed verdict must not stop make, $(9) set in the functional runs,
+# whose bench holds scan_en low.
 # Port wires take the delays from the last cell to each output pin. Negative limits act, as the kit's models
 # expect. Violations are written to a report and not turned into X, and the judge below fails the run on them.
 define gatesim_run
@@ -73,7 +74,7 @@ define gatesim_run
 	  $(GATESIM_MODELS) $(7) $(4) -sdf $(call gatesim_delays,$(2)):$(3)=$(6) -sdf_port_wires +neg_tchk \
 	  -tchk_report $(GATESIM_DIR)/$(1).tchk > $(GATESIM_DIR)/$(1).log 2>&1; \
 	echo "exit $$? wall $$(( $$(date +%s) - start ))" > $(GATESIM_DIR)/$(1).end
-	$(8)$(call gatesim_judge,$(1),$(2),$(5))
+	$(8)$(call gatesim_judge,$(1),$(2),$(5),$(if $(9),$(6)),$(3))
 endef
 
 # JUDGE
@@ -84,6 +85,11 @@ endef
 # asynchronous input lands in the window by design, as the crossings in the sign-off configuration state. Those
 # are counted in the verdict. The flop keeps a value, because violations do not make X, which stands for the
 # settling that the second stage allows for.
+# In a functional run ($(4) names its SDF) a setup or hold violation at a scan data input (SCD) is passed over as
+# well, because scan_en is low and the flop takes D. The kit's models check SCD whatever SCE is, and where a chain
+# crosses into another clock domain through a lockup latch, SCD changes at any time against the flop's clock. The
+# report does not name the pin, so a violation counts as at SCD when its limit is within 1 ps of an SCD limit of
+# that flop in the SDF and of no other limit of it. $(5) is the scope of the block.
 define gatesim_judge
 	@log=$(GATESIM_DIR)/$(1).log; report=$(GATESIM_DIR)/$(1).tchk; verdict=$(GATESIM_DIR)/$(1).txt; problems=""; \
 	fault() { problems="$$problems$$1\n"; }; \
@@ -106,20 +112,44 @@ define gatesim_judge
 	summary=$$(grep -m 1 '^\[tchk\]' $$log 2>/dev/null); \
 	count=$$(echo "$$summary" | sed -n 's|.*: \([0-9]*\) violation(s).*|\1|p'); \
 	[ -n "$$count" ] || { count=unknown; fault "the log has no timing-check summary"; }; \
-	rows=missing; crossings=0; \
+	rows=missing; crossings=0; scan_data=0; other=""; \
 	if [ -f $$report ]; then \
-	  rows=$$(tail -n +2 $$report | grep -c . || true); \
-	  crossings=$$(tail -n +2 $$report | awk -F'\t' '$$2 ~ /\.stage1(\$$|$$)/ && $$4 ~ /^\$$(setup|hold|setuphold)$$/' | grep -c . || true); \
+	  classified=$$(awk -F'\t' -v scope='$(5).' '$(gatesim_classify)' $$report $(or $(4),/dev/null)); \
+	  rows=$$(echo "$$classified" | grep -c . || true); \
+	  crossings=$$(echo "$$classified" | grep -c '^crossing' || true); \
+	  scan_data=$$(echo "$$classified" | grep -c '^scan' || true); \
+	  other=$$(echo "$$classified" | grep -m 1 '^other' | cut -f 2-); \
 	fi; \
-	[ "$$count" = "$$rows" ] && [ "$$rows" = "$$crossings" ] || fault "timing-check violations: $$count in the summary, $$rows in the report, $$crossings of them at synchronizer first stages, the first other: $$(tail -n +2 $$report 2>/dev/null | awk -F'\t' '!($$2 ~ /\.stage1(\$$|$$)/ && $$4 ~ /^\$$(setup|hold|setuphold)$$/)' | head -1)"; \
+	[ "$$count" = "$$rows" ] && [ "$$rows" = "$$(( crossings + scan_data ))" ] || fault "timing-check violations: $$count in the summary, $$rows in the report, $$crossings of them at synchronizer first stages, the first other: $$other"; \
 	set -- $$(cat $(GATESIM_DIR)/$(1).end 2>/dev/null); \
 	[ "$$2" = 0 ] || fault "the simulator exited with $${2:-no status}"; \
 	simulated=$$(grep -h -m 1 -o 'simulated [0-9.]* ns' $$log 2>/dev/null | cut -d' ' -f2); \
 	result=$$([ -z "$$problems" ] && echo PASS || echo FAIL); \
-	echo "$(1) revision $(REVISION) corner $(2) delays $(call gatesim_delays,$(2)): $$result, simulated $${simulated:-unknown} ns, wall $${4:-unknown} s, timing checks annotated $${checks:-none}, instances fully annotated $${cover:-unknown}, violations $$count ($$crossings at synchronizer first stages)" \
+	echo "$(1) revision $(REVISION) corner $(2) delays $(call gatesim_delays,$(2)): $$result, simulated $${simulated:-unknown} ns, wall $${4:-unknown} s, timing checks annotated $${checks:-none}, instances fully annotated $${cover:-unknown}, violations $$count ($$crossings at synchronizer first stages$(if $(4),$(comma) $$scan_data at scan data inputs))" \
 	  | tee $$verdict; \
 	[ -z "$$problems" ] || { printf "$$problems" | sed 's|^|  |' | tee -a $$verdict; exit 1; }
 endef
+
+# Each row of a timing-check report, tagged crossing, scan or other. The SDF, read second, is searched only for
+# the flops in the report, and its limits are taken in ps.
+gatesim_classify = \
+  FILENAME == ARGV[1] { if (FNR > 1 && NF > 0) { rows++; line[rows] = $$0; name[rows] = $$2; limit[rows] = ($$7 < 0) ? -$$7 : $$7; \
+    timing[rows] = ($$4 ~ /^\$$(setup|hold|setuphold)$$/); if (index($$2, scope) == 1) wanted[substr($$2, length(scope) + 1)] = 1 } next } ; \
+  /\(TIMESCALE/ { unit = ($$0 ~ /\(TIMESCALE 1 ?ns\)/) ? 1000 : ($$0 ~ /\(TIMESCALE 1 ?ps\)/) ? 1 : 0 } ; \
+  /\(INSTANCE / { flop = $$0; sub(/.*\(INSTANCE /, "", flop); sub(/\) *$$/, "", flop); gsub(/\\/, "", flop); \
+    keep = (flop in wanted) && unit > 0; next } ; \
+  keep && /\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) [A-Za-z0-9_]+\)/ { \
+    pin = $$0; sub(/^[^(]*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) /, "", pin); sub(/\).*/, "", pin); text = $$0; \
+    while (match(text, /-?[0-9]+\.[0-9]+/)) { value = substr(text, RSTART, RLENGTH) * unit; \
+      limits[flop, int((value < 0 ? -value : value) + 0.5), (pin == "SCD") ? "scan" : "other"] = 1; \
+      text = substr(text, RSTART + RLENGTH) } } ; \
+  END { for (row = 1; row <= rows; row++) { kind = "other"; \
+    if (timing[row] && name[row] ~ /\.stage1(\$$|$$)/) kind = "crossing"; \
+    else if (timing[row] && index(name[row], scope) == 1) { flop = substr(name[row], length(scope) + 1); scan = 0; clash = 0; \
+      for (delta = -1; delta <= 1; delta++) { scan += ((flop, limit[row] + delta, "scan") in limits); \
+        clash += ((flop, limit[row] + delta, "other") in limits) } \
+      if (scan && !clash) kind = "scan" } \
+    print kind "\t" line[row] } }
 
 # SCAN SHIFT
 # The scan bench of the zero-delay run, with the chain lengths traced from this netlist, and a monitor of the
@@ -133,11 +163,12 @@ gatesim-scan-%: $(GATESIM_DIR)/%.sdf $(GATESIM_DIR)/chains.args
 gatesim-scan: $(foreach corner,$(GATESIM_CORNERS),gatesim-scan-$(corner))
 
 # FUNCTIONAL RUN
-# Register access, the revision field and one Doppler bin of the product case against the model's results.
+# Register access, the revision field and one Doppler bin of the product case against the model's results, then
+# a short solve with table window accesses during it, which must be refused at once with no effect.
 GATESIM_FUNC_SOURCES = tests/gatesim/gnss_gatesim_tb.sv --top gnss_gatesim_tb +metal_revision=$(METAL_REVISION)
 
 gatesim-func-%: $(GATESIM_DIR)/%.sdf
-	$(call gatesim_run,func_$*,$*,gnss_gatesim_tb.dut,$(GATESIM_FUNC_SOURCES),GATESIM PASS,$(GATESIM_DIR)/$*.sdf,$(GATESIM_NETLIST))
+	$(call gatesim_run,func_$*,$*,gnss_gatesim_tb.dut,$(GATESIM_FUNC_SOURCES),GATESIM PASS,$(GATESIM_DIR)/$*.sdf,$(GATESIM_NETLIST),,functional)
 
 gatesim-func: $(foreach corner,$(GATESIM_CORNERS),gatesim-func-$(corner))
 
@@ -159,7 +190,7 @@ gatesim-fault: $(GATESIM_FAULT_SDF) $(GATESIM_DIR)/chains.args
 	python3 tests/gatesim/plant_fault.py netlist $(GATESIM_NETLIST) $(GATESIM_FAULT_DIR)/netlist.v
 	$(call gatesim_run,fault_setup,slow_1p08V_125C,gnss_scan_tb.dut,$(GATESIM_SCAN_SOURCES),SCAN PASS,$(GATESIM_FAULT_DIR)/setup.sdf,$(GATESIM_NETLIST),-)
 	$(call gatesim_run,fault_delay,slow_1p08V_125C,gnss_scan_tb.dut,$(GATESIM_SCAN_SOURCES),SCAN PASS,$(GATESIM_FAULT_DIR)/delay.sdf,$(GATESIM_NETLIST),-)
-	$(call gatesim_run,fault_netlist,slow_1p08V_125C,gnss_gatesim_tb.dut,$(GATESIM_FUNC_SOURCES),GATESIM PASS,$(GATESIM_FAULT_SDF),$(GATESIM_FAULT_DIR)/netlist.v,-)
+	$(call gatesim_run,fault_netlist,slow_1p08V_125C,gnss_gatesim_tb.dut,$(GATESIM_FUNC_SOURCES),GATESIM PASS,$(GATESIM_FAULT_SDF),$(GATESIM_FAULT_DIR)/netlist.v,-,functional)
 	@while read -r fault pattern; do \
 	  verdict=$(GATESIM_DIR)/fault_$$fault.txt; \
 	  [ -s $$verdict ] || { echo "planted $$fault fault: the run left no verdict"; exit 1; }; \

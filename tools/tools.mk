@@ -163,11 +163,14 @@ $(STAGE_DIR)/10_shift.odb: $(STAGE_DIR)/10_shift.inputs
 	ECO_MODE=shift $(PNR) -exit flow/eco.tcl > $(STAGE_DIR)/eco_shift.log 2>&1 || { tail -30 $(STAGE_DIR)/eco_shift.log; exit 1; }
 	@cat $(STAGE_DIR)/10_shift_timing.txt | grep -v "^$$"
 
+# With LAYOUT=eco the final layout comes from the metal-only ECO of tools/eco.mk instead.
+ifeq ($(LAYOUT),flow)
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/10_shift.odb $(FLOW_COMMON) flow/finish.tcl $(SDC_INPUTS) FORCE
 	$(call hash_inputs,$(LIB_INPUTS) $(EXTRACTION_RULES))
 $(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def $(STAGE_DIR)/final.v &: $(STAGE_DIR)/final.inputs
 	$(call PNR_RUN,finish)
 	@head -3 $(STAGE_DIR)/final_timing.txt
+endif
 
 $(STAGE_DIR)/final.gds: $(STAGE_DIR)/final.def scripts/merge_gds.py
 	$(PYTHON) scripts/merge_gds.py $(STAGE_DIR)/final.def $(STAGE_DIR)/final_partial.gds && mv $(STAGE_DIR)/final_partial.gds $@
@@ -283,8 +286,7 @@ signoff-A: $(STAGE_DIR)/final.gds
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 # SIGN-OFF OF REVISION B
-# Its configuration starts the frozen comparison from revision A's routed DEF.
-signoff-B: $(STAGE_DIR)/final.gds $(BASE_DIR)/final.def
+signoff-B: $(STAGE_DIR)/final.gds
 	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
 	@[ "$(REVISION)" = B ] || { echo "signoff-B needs REVISION=B"; exit 1; }
 	$(SIGNOFF) run signoff/$(DESIGN)_b.toml $(SIGNOFF_FLAGS)
