@@ -4,6 +4,10 @@
 BUILD_DIR ?= build
 SIGNOFF_CONFIG := signoff/gnss_engine.toml
 
+# Release 1.3 is a metal-only ECO on release 1.2's layouts (tools/eco.mk). LAYOUT=flow builds new base layers.
+LAYOUT ?= eco
+export LAYOUT
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/spares.mk
@@ -20,6 +24,7 @@ model-check:
 
 cases-check:
 	python3 model/gen_cases.py --check
+	python3 tests/gatesim/gen_solve_case.py --check
 
 twiddle-check:
 	python3 scripts/gen_twiddle.py --check
@@ -33,37 +38,38 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-# The whole sign-off of both revisions from a clean checkout. Revision B is built from revision A's layout,
-# and then both are signed off side by side. Each revision then gets the project's own checks that sign-off
-# does not make (scan shift on the routed netlist, the routed floorplan and utilization check, the clock report
-# at the SRAM pins and port registers, the strict antenna deck, equivalence of the routed netlist, the flow's
-# slack beside sign-off's, the added cells) and its hand-off views with their check. The four-state reset run
-# is of the RTL, which both revisions share. Last, the pins of the two revisions are compared.
+# The whole sign-off of both revisions from a clean checkout. Each revision's layout is release 1.2's base with the
+# metal-only ECO (tools/eco.mk), and both are signed off side by side when the free memory holds two runs at the
+# peak measured for one (SIGNOFF_PEAK_GIB, the README gives the figures). Each revision then gets the project's
+# own checks that sign-off does not make (scan shift on the routed netlist, gate-level runs with delays, the
+# routed floorplan and utilization check, the clock and reset reports, the strict antenna deck, equivalence of the
+# routed netlist, the flow's slack beside sign-off's, the spares) and its hand-off views with their check. Last,
+# the pins of the two revisions are compared.
+SIGNOFF_PEAK_GIB ?= 16
+SIGNOFF_JOBS ?= 5
+
 signoff:
 	$(MAKE) gds REVISION=A
 	$(MAKE) gds REVISION=B
-	$(MAKE) eco-build
-	$(MAKE) -j3 signoff-revision-A signoff-revision-B signoff-revision-eco SIGNOFF_FLAGS="-j 5 $(SIGNOFF_FLAGS)"
-	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault gatesim-fault metal-eco-fault
+	$(MAKE) synth
+	$(MAKE) -j$$($(PYTHON) scripts/peak_memory.py --fit $(SIGNOFF_PEAK_GIB)) signoff-revision-A signoff-revision-B \
+	  SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"
+	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault gatesim-fault metal-eco-fault eco-base-fault \
+	  eco-rtl-check
+	@cat $(BUILD_DIR)/signoff_A.memory $(BUILD_DIR)/signoff_B.memory
 
+# The sub-make's own -j is dropped, so that the runs of one revision follow each other.
 signoff-revision-%:
-	$(MAKE) --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff_$*.log 2>&1 \
+	$(PYTHON) scripts/peak_memory.py --record $(BUILD_DIR)/signoff_$*.memory -- \
+	  $(MAKE) -j1 --no-print-directory signoff-revision REVISION=$* > $(BUILD_DIR)/signoff_$*.log 2>&1 \
 	  || { tail -40 $(BUILD_DIR)/signoff_$*.log; exit 1; }
 	@grep -h "^SIGNOFF\|PASS\|FAIL" $(BUILD_DIR)/signoff_$*.log | grep -v "^ " | tail -40
 
 signoff-revision: feed-points-check signoff-$(REVISION)
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
 	$(MAKE) gatesim
-	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation cell-breakdown spare-report
+	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation spare-report
 	$(MAKE) eqcheck EQ_DB=$(STAGE_DIR)/final.odb
-
-# The rehearsed metal-only ECO of revision A: its own sign-off with the base layers frozen, and the functional
-# gate-level run with delays on its netlist, which reads metal revision 1.
-signoff-revision-eco:
-	{ $(MAKE) --no-print-directory signoff-eco && $(MAKE) --no-print-directory gatesim-func REVISION=A_eco \
-	    METAL_REVISION=$(ECO_METAL_REVISION) GATESIM_SPEF_DIR=$(BUILD_DIR)/signoff/$(DESIGN)_eco/parasitics; } \
-	  > $(BUILD_DIR)/signoff_eco.log 2>&1 || { tail -40 $(BUILD_DIR)/signoff_eco.log; exit 1; }
-	@grep -h "^SIGNOFF\|PASS\|FAIL" $(BUILD_DIR)/signoff_eco.log | grep -v "^ " | tail -40
 
 # STRICT ANTENNA CHECK
 # A run-time copy of the kit's antenna deck that no longer counts a diode which only a higher
@@ -180,4 +186,4 @@ image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
-  antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault
+  antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check

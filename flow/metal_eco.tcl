@@ -160,10 +160,42 @@ foreach {number words} $operations {
     release $old_net
     $iterm disconnect
     lappend touched_nets [$old_net getName]
+
+    # An output keeps a net of its own with no load, as synthesis leaves an unused output. A cell with no net
+    # at all drops out of the written netlist, and the frozen comparison then counts it as removed.
+    if {[$iterm isOutputSignal]} {
+      set open_name [regsub -all {[^A-Za-z0-9_]} "eco_open_${name}_$pin" _]
+      if {[find_object Net $open_name] ne "NULL"} {
+        lappend faults "line $number: net $open_name exists already"
+        continue
+      }
+      $iterm connect [odb::dbNet_create $block $open_name]
+    }
   }
   dict set touched_insts [$inst getName] $inst
 }
 set touched_nets [lsort -unique $touched_nets]
+
+# A net that the edit left with no pin at all, such as the open output net of a tie cell that now drives the bit,
+# is removed with its wires.
+set emptied_nets {}
+foreach name $touched_nets {
+  set net [find_object Net $name]
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    lappend emptied_nets $name
+    odb::dbNet_destroy $net
+  }
+}
+set touched_nets [lmap name $touched_nets {
+  if {$name in $emptied_nets} continue
+  set name
+}]
+set opened_nets {}
+foreach net [$block getNets] {
+  if {[string match eco_open_* [$net getName]]} {
+    lappend opened_nets [$net getName]
+  }
+}
 
 # CONNECTIVITY
 # An edited cell keeps every input connected, and every edited net keeps one driver for its loads.
@@ -285,3 +317,49 @@ foreach name $touched_nets {
   puts $report $text
 }
 close $report
+
+# ECO REPORT
+# Every net routed again with its new wire, and every spare cell that the patch put to use with its nets.
+set dbu [$block getDbUnitsPerMicron]
+set summary [open [stage_file 12 metal_eco_report txt] w]
+puts $summary "patch [file tail $patch_file] on [file tail $stage_dir]"
+puts $summary "nets removed, with no pin left: [join $emptied_nets {, }]"
+puts $summary "outputs left open on a net of their own: [join $opened_nets {, }]"
+puts $summary "nets routed again: [llength $touched_nets]"
+foreach name $touched_nets {
+  set net [find_object Net $name]
+  set wire [$net getWire]
+  set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
+  set pins [llength [$net getITerms]]
+  puts $summary [format "  %-48s %3d pins %9.1f um" $name $pins $length]
+}
+set spares [lsort [lsearch -all -inline -regexp [dict keys $touched_insts] {^spare_}]]
+puts $summary "spare cells used: [llength $spares]"
+foreach name $spares {
+  set inst [find_object Inst $name]
+  lassign [$inst getLocation] x y
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+    }
+  }
+  puts $summary [format "  %-22s %-16s at %8.2f %8.2f  %s" $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [join $pins " "]]
+}
+
+# The base layers cannot take a repair of their own, so the ECO must meet timing in every loaded corner as
+# routed. A miss stops the stage for a repair in metal (spare buffers or inverters, other layers).
+foreach side {max min} {
+  with_output_to_variable text {report_worst_slack -$side -digits 3}
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack($side)]} {
+    close $summary
+    error "no worst $side slack in: $text"
+  }
+}
+puts $summary "worst slack after the ECO, every loaded corner: setup $slack(max) ns, hold $slack(min) ns"
+close $summary
+if {$slack(max) < 0 || $slack(min) < 0} {
+  error "the metal ECO misses timing: setup $slack(max) ns, hold $slack(min) ns"
+}

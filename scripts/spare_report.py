@@ -202,8 +202,13 @@ def unit_regions(design, cells, spares, bin_of, share):
 
 
 # CHECKS
-def check_spare_cells(report, design, cells):
-    """The spares by name, with their kind from the master, and the faults in naming and wiring."""
+def module_of(name):
+    match = SPARE_NAME.match(name)
+    return f"spare_{match.group(1)}{match.group(2)}" if match else name
+
+
+def check_spare_cells(report, design, cells, eco):
+    """The spares by kind, the used ones with their pins, the idle tie cells, and the faults in naming and wiring."""
     components = design["components"]
     spares, faults = {}, []
     for name, (master, *_) in components.items():
@@ -226,31 +231,104 @@ def check_spare_cells(report, design, cells):
         for owner, pin in pins:
             if owner in spares:
                 net_of[(owner, pin)] = net
+    tie_nets = {net for (owner, _), net in net_of.items() if spares[owner] == "tie"}
+
+    def others(name, net):
+        members = [member for member in design["nets"][net][0] if member[0] != name] if net else []
+        return [f"port {port}" if owner == "PIN" else owner for owner, port in members]
+
+    def driven(net):
+        return any(owner == "PIN" or cells[components[owner][0]]["pins"].get(pin) in ("OUTPUT", "INOUT")
+                   for owner, pin in design["nets"][net][0] if owner == "PIN" or owner in components)
+
+    # USE
+    # A spare is used once an input leaves the spare tie nets or its output reaches a cell that is no spare.
+    pins_of, used = {}, {}
     for name, kind in sorted(spares.items()):
         master = components[name][0]
-        for pin, direction in sorted(cells[master]["pins"].items()):
-            if direction not in ("INPUT", "OUTPUT"):
-                continue
-            net = net_of.get((name, pin))
-            members = [member for member in design["nets"][net][0] if member[0] != name] if net else []
-            others = [f"port {port}" if owner == "PIN" else owner for owner, port in members]
+        pins_of[name] = [(pin, direction, net_of.get((name, pin))) for pin, direction in
+                         sorted(cells[master]["pins"].items()) if direction in ("INPUT", "OUTPUT")]
+        if kind == "tie":
+            continue
+        moved = any(direction == "INPUT" and net and net not in tie_nets for _, direction, net in pins_of[name])
+        driving = any(direction == "OUTPUT" and any(other not in spares for other in others(name, net))
+                      for _, direction, net in pins_of[name])
+        if moved or driving:
+            used[name] = ", ".join(f"{pin} {net or 'open'}" for pin, _, net in pins_of[name])
+    used_modules = {module_of(name) for name in used}
+
+    # WIRING
+    idle_ties = []
+    for name, kind in sorted(spares.items()):
+        for pin, direction, net in pins_of[name]:
+            loads = others(name, net)
             if direction == "OUTPUT" and kind == "tie":
-                if not others:
-                    faults.append(f"{name} ties nothing")
-                strangers = [other for other in others if other not in spares]
+                strangers = [other for other in loads if other not in spares]
                 if strangers:
                     faults.append(f"{name} ties {strangers[0]}, which is no spare")
-            elif direction == "OUTPUT" and others:
-                faults.append(f"{name} {pin} drives {others[0]}, where it must stay open")
+                elif loads:
+                    continue
+                elif eco:
+                    idle_ties.append(name)
+                    if module_of(name) not in used_modules:
+                        faults.append(f"{name} ties nothing, and no spare of {module_of(name)} is used")
+                else:
+                    faults.append(f"{name} ties nothing")
+            elif direction == "OUTPUT" and loads and not (eco and name in used):
+                faults.append(f"{name} {pin} drives {loads[0]}, where it must stay open")
+            elif direction == "INPUT" and eco:
+                if not net:
+                    faults.append(f"{name} {pin} is open")
+                elif net not in tie_nets and not driven(net):
+                    faults.append(f"{name} {pin} is on {net}, which nothing drives")
             elif direction == "INPUT":
-                ties = [owner for owner in others if components.get(owner, ("",))[0] in TIE_MASTERS]
+                ties = [owner for owner in loads if components.get(owner, ("",))[0] in TIE_MASTERS]
                 if not ties:
                     faults.append(f"{name} {pin} is not tied" + (f" (net {net})" if net else ""))
-    report.check("spare cells", faults, f"{len(spares)} cells named spare_, inputs tied and outputs open")
-    return spares
+    if eco:
+        summary = (f"{len(spares)} cells named spare_, {len(used)} used by the metal ECO, the others with inputs "
+                   "tied and outputs open")
+    else:
+        summary = f"{len(spares)} cells named spare_, inputs tied and outputs open"
+    report.check("spare cells", faults, summary)
+    if used and not eco:
+        report.add("Spares are wired into the logic here. A layout after a metal ECO is checked with --eco.")
+    return spares, used, idle_ties
 
 
-def report_kinds(report, design, cells, spares, regions, bin_of):
+def report_use(report, design, cells, spares, used, idle_ties, eco):
+    components = design["components"]
+    report.add("USED SPARES")
+    if used:
+        width = max(len(name) for name in used) + 2
+        report.add(f"{'instance':<{width}}{'kind':<7}{'at um':<20}pins")
+        for name, pins in sorted(used.items()):
+            x, y = centre(components[name], cells)
+            report.add(f"{name:<{width}}{spares[name]:<7}{f'({x:.1f}, {y:.1f})':<20}{pins}")
+    else:
+        report.add("No spare is used. Every input is on a spare tie net and no output drives a cell that is no spare.")
+    report.add()
+    if not eco:
+        return
+
+    report.add("SPARE TIE CELLS THAT TIE NOTHING")
+    if idle_ties:
+        modules = defaultdict(int)
+        for name in used:
+            modules[module_of(name)] += 1
+        width = max(len(name) for name in idle_ties) + 2
+        report.add("A tie cell whose every load the metal ECO took is left in place. It is a fault only where no spare "
+                   "of its own module is used.")
+        report.add(f"{'instance':<{width}}{'at um':<20}spares of its module used")
+        for name in idle_ties:
+            x, y = centre(components[name], cells)
+            report.add(f"{name:<{width}}{f'({x:.1f}, {y:.1f})':<20}{modules[module_of(name)]}")
+    else:
+        report.add("Every spare tie cell ties at least one spare input.")
+    report.add()
+
+
+def report_kinds(report, design, cells, spares, used, regions, bin_of):
     components = design["components"]
     standard_area = sum(area(master, cells) for master, *_ in components.values()
                         if not cells[master]["block"] and not PHYSICAL.match(master))
@@ -261,48 +339,52 @@ def report_kinds(report, design, cells, spares, regions, bin_of):
     for kind in kinds:
         names = [name for name, spare in spares.items() if spare == kind]
         masters = ", ".join(sorted({components[name][0] for name in names})) or "none"
-        rows.append((kind, masters, len(names), sum(area(components[name][0], cells) for name in names)))
+        taken = sum(1 for name in names if name in used)
+        rows.append((kind, masters, len(names), taken, sum(area(components[name][0], cells) for name in names)))
     width = max(len(row[1]) for row in rows) + 2
     report.add("SPARES BY KIND")
-    report.add(f"{'kind':<8}{'master':<{width}}{'cells':>7}{'area um2':>11}")
-    for kind, masters, count, total in rows:
-        report.add(f"{kind:<8}{masters:<{width}}{count:>7}{total:>11.1f}")
+    report.add(f"{'kind':<8}{'master':<{width}}{'placed':>7}{'used':>6}{'left':>6}{'area um2':>11}")
+    for kind, masters, count, taken, total in rows:
+        report.add(f"{kind:<8}{masters:<{width}}{count:>7}{taken:>6}{count - taken:>6}{total:>11.1f}")
     share = 100 * spare_area / standard_area if standard_area else 0.0
-    report.add(f"{'total':<{8 + width}}{len(spares):>7}{spare_area:>11.1f}")
+    report.add(f"{'total':<{8 + width}}{len(spares):>7}{len(used):>6}{len(spares) - len(used):>6}{spare_area:>11.1f}")
     report.add(f"The spares, tie cells included, take {spare_area:.1f} um2, {share:.2f}% of the {standard_area:.0f} um2 of "
-               "standard cells (fill, decap and tap cells left out).")
+               "standard cells (fill, decap and tap cells left out). Tie cells are never counted as used.")
     report.add()
 
-    report.add("SPARES BY UNIT REGION")
-    report.add("A bin in the regions of two units counts for both.")
-    report.add(f"{'unit':<13}{'bins':>5}" + "".join(f"{kind:>7}" for kind in kinds))
-    counts = defaultdict(lambda: defaultdict(int))
+    report.add("SPARES LEFT BY UNIT REGION")
+    report.add("Spares left and placed in each unit's region. A bin in the regions of two units counts for both.")
+    report.add(f"{'unit':<13}{'bins':>5}" + "".join(f"{kind:>9}" for kind in kinds))
+    placed = defaultdict(lambda: defaultdict(int))
+    left = defaultdict(lambda: defaultdict(int))
     for name, kind in spares.items():
         place = bin_of(centre(components[name], cells))
         inside = [unit for unit in UNITS if place in regions[unit]]
         for unit in inside or ["none"]:
-            counts[unit][kind] += 1
+            placed[unit][kind] += 1
+            left[unit][kind] += name not in used
     for unit in UNITS + ["none"]:
         label = "no region" if unit == "none" else unit
         bins = "" if unit == "none" else str(len(regions[unit]))
-        report.add(f"{label:<13}{bins:>5}" + "".join(f"{counts[unit][kind]:>7}" for kind in kinds))
+        report.add(f"{label:<13}{bins:>5}" + "".join(f"{f'{left[unit][kind]}/{placed[unit][kind]}':>9}"
+                                                      for kind in kinds))
     report.add()
 
 
-def check_reach(report, design, cells, spares, reach):
+def check_reach(report, design, cells, spares, used, reach):
     components = design["components"]
     registers = sorted(name for name, (master, *_) in components.items() if REGISTER.match(master) and name not in spares)
     places = np.array([centre(components[name], cells) for name in registers]).reshape(-1, 2)
     report.add("REACH")
-    report.add(f"The logic register farthest from the nearest spare of each kind, straight from cell centre to centre, "
-               f"over {len(registers)} logic registers.")
+    report.add(f"The logic register farthest from the nearest spare left of each kind, straight from cell centre to "
+               f"centre, over {len(registers)} logic registers.")
     report.add(f"{'kind':<7}{'distance':>9}  {'at um':<20}{'nearest spare':<22}register")
     faults = []
     for kind, _ in KINDS:
-        names = sorted(name for name, spare in spares.items() if spare == kind)
+        names = sorted(name for name, spare in spares.items() if spare == kind and name not in used)
         if not names:
-            report.add(f"{kind:<7}{'':>9}  no spare of this kind")
-            faults.append(f"no spare {kind}")
+            report.add(f"{kind:<7}{'':>9}  no spare of this kind left")
+            faults.append(f"no spare {kind} left")
             continue
         if not registers:
             continue
@@ -320,18 +402,23 @@ def check_reach(report, design, cells, spares, reach):
                    f"{registers[worst]}")
         beyond = int(np.sum(nearest > reach))
         if beyond:
-            faults.append(f"{beyond} logic registers lie beyond {reach:g} um of every spare {kind}, "
-                          f"the farthest {registers[worst]} at {nearest[worst]:.1f} um")
+            faults.append(f"{beyond} logic registers lie beyond {reach:g} um of every spare {kind}"
+                          f"{' left' if used else ''}, the farthest {registers[worst]} at {nearest[worst]:.1f} um")
     if not registers:
         faults.append("no logic register found")
-    report.check("reach", faults, f"every logic register within {reach:g} um of a spare of each kind")
+    summary = f"every logic register within {reach:g} um of a spare of each kind"
+    if used:
+        unchecked(report, "reach", faults, summary, len(used))
+    else:
+        report.check("reach", faults, summary)
     report.add()
 
 
-def check_region_flops(report, design, cells, spares, regions, bin_of, bits):
+def check_region_flops(report, design, cells, spares, used, regions, bin_of, bits):
     components = design["components"]
     report.add("SPARE FLOPS BY UNIT REGION")
-    flops = [bin_of(centre(components[name], cells)) for name, kind in spares.items() if kind == "flop"]
+    flops = [bin_of(centre(components[name], cells)) for name, kind in spares.items()
+             if kind == "flop" and name not in used]
     faults = []
     report.add(f"{'unit':<13}{'bins':>5}{'flops':>7}")
     for unit in UNITS:
@@ -340,9 +427,23 @@ def check_region_flops(report, design, cells, spares, regions, bin_of, bits):
         if not regions[unit]:
             faults.append(f"{unit} has no region")
         elif count < bits:
-            faults.append(f"{unit} region holds {count} spare flops, under {bits}")
-    report.check("region flops", faults, f"at least {bits} spare flops inside each unit's region")
+            faults.append(f"{unit} region holds {count} spare flops{' left' if used else ''}, under {bits}")
+    summary = f"at least {bits} spare flops inside each unit's region"
+    if used:
+        unchecked(report, "region flops", faults, summary, len(used))
+    else:
+        report.check("region flops", faults, summary)
     report.add()
+
+
+def unchecked(report, name, faults, summary, count):
+    report.add(f"NOT CHECKED {name}: {summary}, {'missed' if faults else 'met'} over the spares left")
+    report.add(f"The bound applies to the base layers alone. {count} spares are used here, so it is reported and "
+               "not failed.")
+    for fault in faults[:20]:
+        report.add(f"     {fault}")
+    if len(faults) > 20:
+        report.add(f"     ... {len(faults) - 20} more")
 
 
 # ROUTING ROOM
@@ -539,6 +640,8 @@ def main():
     parser.add_argument("--fallback", action="append", default=[], metavar="NAME=VALUE",
                         help="a spare setting that the settings file lacks")
     parser.add_argument("--revision", default="A")
+    parser.add_argument("--eco", action="store_true",
+                        help="a layout after a metal ECO, whose spares may be wired into the logic")
     parser.add_argument("--tile", type=float, default=200.0, help="tile of the room map in um")
     parser.add_argument("--lef", action="append", help="LEF files; the kit's cells and SRAMs by default")
     parser.add_argument("-o", "--output", help="report file, also printed")
@@ -593,10 +696,13 @@ def main():
                    f"{'it' if len(given) == 1 else 'them'}. The rest are read from it.")
     else:
         report.add(f"All four are read from {arguments.settings}.")
+    if arguments.eco:
+        report.add("The layout follows a metal ECO, so its spares may be wired into the logic.")
     report.add()
 
-    spares = check_spare_cells(report, design, cells)
+    spares, used, idle_ties = check_spare_cells(report, design, cells, arguments.eco)
     report.add()
+    report_use(report, design, cells, spares, used, idle_ties, arguments.eco)
 
     regions, assigned, logic = unit_regions(design, cells, spares, bin_of, share)
     report.add(f"A unit's region is each {bin_size:g} um bin from the core's corner at ({core_x:g}, {core_y:g}) in which "
@@ -604,9 +710,12 @@ def main():
                f"them. {assigned} of the {logic} logic registers belong to a unit.")
     report.add()
 
-    report_kinds(report, design, cells, spares, regions, bin_of)
-    check_reach(report, design, cells, spares, reach)
-    check_region_flops(report, design, cells, spares, regions, bin_of, bits)
+    report_kinds(report, design, cells, spares, used, regions, bin_of)
+
+    # Without --eco a used spare is a fault, and the bounds are still checked over every spare.
+    taken = used if arguments.eco else {}
+    check_reach(report, design, cells, spares, taken, reach)
+    check_region_flops(report, design, cells, spares, taken, regions, bin_of, bits)
     report_room(report, room, design["outline"], arguments.tile, regions, bin_of, bin_box)
 
     if report.failed:
