@@ -73,17 +73,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=fullscale8",
-      "+test=product",
-      "+test=solver_only",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_fe",
-      "+test=reset_link",
-      "+test=registers_race",
-      "+test=registers_race +seed=2",
-      "+test=prn_sweep"
+      "+test=workload +metal_revision=1",
+      "+test=fullscale8 +metal_revision=1",
+      "+test=product +metal_revision=1",
+      "+test=solver_only +metal_revision=1",
+      "+test=reset_core +metal_revision=1",
+      "+test=reset_axi +metal_revision=1",
+      "+test=reset_fe +metal_revision=1",
+      "+test=reset_link +metal_revision=1",
+      "+test=registers_race +metal_revision=1",
+      "+test=registers_race +seed=2 +metal_revision=1",
+      "+test=prn_sweep +metal_revision=1",
+      "+test=window_during_solve +metal_revision=1"
     ]
   },
   "spec": "doc/plan.rst",

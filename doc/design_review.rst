@@ -15,6 +15,9 @@ A reading of release 1.1 as a block about to go to tapeout found D19 to D24. The
 the base layers must hold for a late fix, and what had been analysed in zero delay or not at
 all. Release 1.2 (run r10) carries the fixes.
 
+A reading of the interface as an integrator would use it found D25. Release 1.3 fixes it in
+metal alone on release 1.2's base layers.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -234,3 +237,14 @@ all. Release 1.2 (run r10) carries the fixes.
        fast corners, with timing checks on.
      - ``make gatesim`` (scan shift through all chains at 25 MHz, and a functional run at
        115 MHz with the revision field and one Doppler bin) and ``make gatesim-fault``.
+   * - D25
+     - A satellite-table window access made while SOLVE_BUSY is set is held with no
+       response until the solve ends, up to 2.7 million core cycles (23.8 ms). An interconnect that
+       times out a silent slave, or a debugger that reads the table during a solve, sees a
+       bus fault or a hang.
+     - high
+     - Such an access completes at once with SLVERR and no effect, and COMMAND_ERROR is
+       not set. Release 1.3 makes the change with five spare gates in each revision.
+     - The bench run ``window_during_solve`` (it fails on release 1.2's RTL), the changed
+       cases ``solver_only`` and the reset cases, and the functional gate-level run of both
+       ECO netlists.

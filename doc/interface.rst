@@ -125,7 +125,12 @@ AXI4-Lite slave
   no byte mask: a TABLE_DATA_LO or TABLE_DATA_HI write updates the strobed bytes of its half
   of a 64-bit write holding register, and a TABLE_DATA_HI write then commits all 64 bits.
 - A satellite-table window access (TABLE_DATA_HI write, TABLE_DATA_LO read) made while
-  SOLVE_BUSY is set is held, with no response, until the solve ends. It is then served.
+  SOLVE_BUSY is set completes at once with SLVERR and has no effect: a TABLE_DATA_HI write
+  commits nothing, a TABLE_DATA_LO read returns 0, and the table, the write holding register
+  and TABLE_INDEX keep their values. COMMAND_ERROR is not set, since the access is not a
+  command and SLVERR already tells the master that made it. A TABLE_DATA_LO write and a
+  TABLE_DATA_HI read do not reach the table and keep their behaviour during a solve. From
+  metal revision 1 on; see "Window access during a solve" below.
 
 Registers
 ---------
@@ -375,8 +380,8 @@ Where requests meet
    * - A trigger taken at the edge at which a command would start a search or solve
      - The capture starts. COMMAND_ERROR is set and the command is ignored.
    * - A window access during a solve
-     - Held until the solve ends, then served. The solve reads the table as it was at its
-       start.
+     - Completes at once with SLVERR and no effect. The solve reads the table as it was at
+       its start.
    * - A solve started between the two halves of a table write
      - The entry keeps its old 64-bit value until TABLE_DATA_HI is written. The solve never
        sees a half-written entry.
@@ -384,6 +389,28 @@ Where requests meet
      - The search result is written first. The window access is served in the next cycle.
    * - A window write to an entry that the search writes later
      - The search's bits win where both write. Host fields in entry 4s+1 are kept.
+
+Window access during a solve
+----------------------------
+
+The solver owns the satellite table's single port from START_SOLVE until SOLVE_BUSY clears,
+so a window access cannot be served in that time. Up to metal revision 0 (releases 1.0 to
+1.2) the register bank held such an access without a response until the solve ended. A solve
+with n slots in SAT_MASK, C = 2^CANDIDATE_LOG2 candidates and N = ITERATIONS sweeps takes
+
+   28n + 197 + C (2n + 8 + 5Nk) + r (n + 8 + 5Nk - s) core cycles,
+
+where a column of a sweep takes k = 2n + 9 + s cycles, s = max(0, 6 - n) is the wait of a
+slot's gradient for its update, and r is 1 when the best candidate is not the last one, which
+then runs once more without its cost. The longest, 12 slots, 64 candidates and 255 sweeps,
+takes 2,737,476 core cycles (23.8 ms at 115 MHz), as SOLVE_CYCLES read in the bench run
+``solve_length`` (``+test=solve_length``, not in the default list). A host whose interconnect
+times out a silent slave, or a debugger that reads the table during a solve, would see a bus
+fault or a hang for that long. From metal revision 1 on, the access therefore completes in
+the cycle in which the register bank takes it, as an unmapped address does, with SLVERR and
+no effect. The host learns of the refusal from the response, so COMMAND_ERROR, which reports
+refused commands, is left alone. Accesses that do not reach the table (TABLE_DATA_LO writes,
+TABLE_DATA_HI reads and TABLE_INDEX) are served as before.
 
 Resets
 ------
@@ -411,7 +438,7 @@ directly.
      - Resets the AXI slave alone. All AXI outputs go low. A transfer in progress is dropped
        without a response. A write that had already been passed to the register bank takes
        effect exactly once, or not at all if it had not. A satellite-table window access
-       held for the solver completes once, without a response. The engine keeps running,
+       that had been passed to the register bank completes once, without a response. The engine keeps running,
        and the registers and ``irq`` keep their state.
    * - ``fe_rst_n``
      - Resets the FIFO's write side, and its read side through a synchronized copy. Samples

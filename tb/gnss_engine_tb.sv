@@ -181,6 +181,11 @@ module gnss_engine_tb;
   int          write_issue_cycle = 0;
   int          write_response_cycle = 0;
   int          read_response_cycle = 0;
+  int          axi_edge_count = 0;         // rising edges of axi_clk so far
+  int          write_issue_edge = 0;       // axi_clk edges at the start and the response of the last transfer
+  int          write_response_edge = 0;
+  int          read_issue_edge = 0;
+  int          read_response_edge = 0;
 
   int          first_bin_cycles = 0;       // START_SEARCH issued to the first BIN_DONE at irq
   realtime     search_start_time = 0;
@@ -230,6 +235,7 @@ module gnss_engine_tb;
       clk_rise_time = $realtime;
       if (!axi_clk) begin
         axi_rise_time = $realtime;
+        axi_edge_count++;
       end
       clk = 1'b1;
       axi_clk = !axi_clk;
@@ -350,6 +356,7 @@ module gnss_engine_tb;
       write_response = 2'bxx;
       waited = 0;
       write_issue_cycle = cycle_count;
+      write_issue_edge = axi_edge_count;
       axi_awaddr = write_address;
       axi_awprot = 3'(random_word());
       axi_wdata = write_data;
@@ -406,6 +413,7 @@ module gnss_engine_tb;
       end
       axi_bready = ready_always;
       write_response_cycle = cycle_count;
+      write_response_edge = axi_edge_count;
       if (write_judged) begin
         judge_response("write", write_address, write_dropped, write_response, write_expected_response);
       end
@@ -429,6 +437,7 @@ module gnss_engine_tb;
       read_data = 32'hxxxx_xxxx;
       read_response = 2'bxx;
       waited = 0;
+      read_issue_edge = axi_edge_count;
       axi_araddr = read_address;
       axi_arprot = 3'(random_word());
 
@@ -475,6 +484,7 @@ module gnss_engine_tb;
       end
       axi_rready = ready_always;
       read_response_cycle = cycle_count;
+      read_response_edge = axi_edge_count;
       if (read_judged) begin
         judge_response("read", read_address, read_dropped, read_response, read_expected_response);
       end
@@ -1496,7 +1506,7 @@ module gnss_engine_tb;
     run_case("product", bin_cycles);
   endtask
 
-  // The held window accesses of a solve, and a solve started between the two halves of a table write.
+  // Window accesses refused during a solve, and a solve started between the two halves of a table write.
   task automatic run_solver_only();
     logic [31:0] solve_cfg;
     logic [31:0] status;
@@ -1530,51 +1540,53 @@ module gnss_engine_tb;
     new_entry = ~old_entry;
     check_register("TABLE_INDEX after an entry read", ADDR_TABLE_INDEX, entry + 1);
 
-    // First half only, then a solve
+    // First half only, then a solve that refuses the second half
     write_register(ADDR_TABLE_INDEX, entry);
     write_register(ADDR_TABLE_DATA_LO, new_entry[31:0]);
     check_entry("after the first half of a write", entry, old_entry);
     write_register(ADDR_TABLE_INDEX, entry);
-    axi_wait_limit = 200000;
     start_solve(start_issue, start_response);
     read_register(ADDR_STATUS, status);
     if (!status[2]) begin
-      fail("the solve ended before the held table write could be issued");
+      fail("the solve ended before the table write could be issued");
     end
     fork
-      wait_for_irq("the end of a solve with a held write", 200000, done_cycle);
-      write_register(ADDR_TABLE_DATA_HI, new_entry[63:32]);
+      wait_for_irq("the end of a solve with a refused write", 200000, done_cycle);
+      begin
+        write_expect(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, SLVERR);
+        check_register("STATUS after a table write in a solve", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+      end
     join
-    if (write_response_cycle < done_cycle - 2) begin
-      fail($sformatf("a table write in a solve was answered at cycle %0d, before the solve ended at %0d",
-                     write_response_cycle, done_cycle));
-    end
     finish_solve(start_issue, start_response, done_cycle);
     run_script("solver_only", "after_solve");
-    check_register("TABLE_INDEX after the held write", ADDR_TABLE_INDEX, entry + 1);
+    check_register("TABLE_INDEX after a refused write", ADDR_TABLE_INDEX, entry);
+    check_entry("after a refused second half", entry, old_entry);
+    write_register(ADDR_TABLE_INDEX, entry);
+    write_register(ADDR_TABLE_DATA_HI, new_entry[63:32]);
+    check_register("TABLE_INDEX after the second half", ADDR_TABLE_INDEX, entry + 1);
     check_entry("after the second half of a write", entry, new_entry);
 
-    // Held read
+    // Refused read
     write_entry(entry, old_entry);
     write_register(ADDR_TABLE_INDEX, entry);
     start_solve(start_issue, start_response);
     read_register(ADDR_STATUS, status);
     if (!status[2]) begin
-      fail("the solve ended before the held table read could be issued");
+      fail("the solve ended before the table read could be issued");
     end
     fork
-      wait_for_irq("the end of a solve with a held read", 200000, done_cycle);
-      read_register(ADDR_TABLE_DATA_LO, data);
+      wait_for_irq("the end of a solve with a refused read", 200000, done_cycle);
+      begin
+        read_expect(ADDR_TABLE_DATA_LO, data, SLVERR);
+        check_register("STATUS after a table read in a solve", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+      end
     join
-    if (read_response_cycle < done_cycle - 2) begin
-      fail($sformatf("a table read in a solve was answered at cycle %0d, before the solve ended at %0d",
-                     read_response_cycle, done_cycle));
-    end
-    expect_equal("low half of a held table read", data, old_entry[31:0]);
-    check_register("high half of a held table read", ADDR_TABLE_DATA_HI, old_entry[63:32]);
-    axi_wait_limit = 2000;
+    expect_equal("table read refused in a solve", data, 32'h0);
     finish_solve(start_issue, start_response, done_cycle);
     run_script("solver_only", "after_solve");
+    check_register("TABLE_INDEX after a refused read", ADDR_TABLE_INDEX, entry);
+    check_register("low half of a table read after the solve", ADDR_TABLE_DATA_LO, old_entry[31:0]);
+    check_register("high half of a table read after the solve", ADDR_TABLE_DATA_HI, old_entry[63:32]);
 
     run_solver_corners();
   endtask
@@ -1749,6 +1761,7 @@ module gnss_engine_tb;
     bit          dropped;
     logic [63:0] old_entry;
     logic [63:0] new_entry;
+    logic [63:0] hold_entry;
     logic [31:0] index;
     int          accepted;
 
@@ -1855,6 +1868,40 @@ module gnss_engine_tb;
     axi_tick();
     axi_aresetn = 1'b1;
     check_register("TABLE_INDEX after a write answered before axi_aresetn", ADDR_TABLE_INDEX, 53);
+
+    // Window read accepted at the first edge after axi_aresetn falls, one edge before the reset acts: it is
+    // dropped, and loads the read holding register once if it reached the register bank
+    hold_entry = {random_word(), random_word()};
+    write_entry(54, ~hold_entry);
+    write_entry(55, hold_entry);
+    write_register(ADDR_TABLE_INDEX, 54);
+    check_register("low half of entry 54", ADDR_TABLE_DATA_LO, ~hold_entry[31:0]);
+    write_register(ADDR_TABLE_INDEX, 55);
+    fork
+      begin
+        axi_read_raw(ADDR_TABLE_DATA_LO, data, response, dropped);
+      end
+      begin
+        wait (axi_arvalid === 1'b1 && axi_arready === 1'b1);
+        #(drive_delay_ns);
+        axi_aresetn = 1'b0;
+      end
+    join
+    if (!dropped) begin
+      fail("a window read accepted after axi_aresetn fell still got a response");
+    end
+    #(RESET_HOLD_NS);
+    axi_tick();
+    axi_aresetn = 1'b1;
+    read_register(ADDR_TABLE_DATA_HI, data);
+    if (data !== hold_entry[63:32] && data !== ~hold_entry[63:32]) begin
+      fail($sformatf("TABLE_DATA_HI reads 0x%08h after a window read cut off by axi_aresetn, expected 0x%08h or 0x%08h",
+                     data, ~hold_entry[63:32], hold_entry[63:32]));
+    end
+    if (data === hold_entry[63:32]) begin
+      note("window read cut off by axi_aresetn after it reached the register bank");
+    end
+    check_register("TABLE_INDEX after a window read cut off by axi_aresetn", ADDR_TABLE_INDEX, 56);
     delay_limit = 2;
     check_register("IRQ_ENABLE after axi_aresetn", ADDR_IRQ_ENABLE, COMMAND_ERROR | SEARCH_DONE);
     check_register("STATUS after axi_aresetn", ADDR_STATUS, SEARCH_BUSY | FE_ACTIVE);
@@ -2124,7 +2171,7 @@ module gnss_engine_tb;
     note({"axi_aresetn ", when, " done"});
   endtask
 
-  // A solve of the free entries that lasts long enough to hold a window access across a reset.
+  // A solve of the free entries that lasts long enough for a window access and a reset inside it.
   task automatic start_long_solve(input logic [63:0] old_entry, input logic [31:0] low_half);
     logic [31:0] status;
     write_entry(0, random_geometry());
@@ -2140,13 +2187,13 @@ module gnss_engine_tb;
     write_register(ADDR_COMMAND, START_SOLVE);
     read_register(ADDR_STATUS, status);
     if (status !== (SOLVE_BUSY | FE_ACTIVE)) begin
-      fail($sformatf("STATUS reads 0x%08h after START_SOLVE, so no window access can be held", status));
+      fail($sformatf("STATUS reads 0x%08h after START_SOLVE, so no window access meets the solve", status));
     end
   endtask
 
-  // axi_aresetn while a TABLE_DATA_HI write waits for the solve: the write completes once, without a
-  // response, and the first access after the release gets its own response.
-  task automatic axi_reset_in_held_write();
+  // axi_aresetn from the edge that accepts a TABLE_DATA_HI write in a solve: the write is dropped without a
+  // response and has no effect, and the first access after the release gets its own response.
+  task automatic axi_reset_in_window_write();
     logic [63:0] old_entry;
     logic [63:0] new_entry;
     logic [31:0] step;
@@ -2163,14 +2210,12 @@ module gnss_engine_tb;
     write_register(ADDR_DOPPLER_STEP, step);
     start_long_solve(old_entry, new_entry[31:0]);
     accepted = write_address_count;
-    axi_wait_limit = SOLVE_WAIT_CYCLES;
     fork
       axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
       begin
         wait (write_address_count != accepted);
-        clk_ticks(20);
         if (irq !== 1'b0) begin
-          fail("the solve ended before axi_aresetn, so the window write was not held");
+          fail("the solve ended before axi_aresetn, so the window write did not meet it");
         end
         axi_aresetn = 1'b0;
         #(RESET_MIN_NS);
@@ -2178,7 +2223,7 @@ module gnss_engine_tb;
       end
     join
     if (!dropped) begin
-      fail($sformatf("a held window write cut off by axi_aresetn got response %b", response));
+      fail($sformatf("a window write in a solve cut off by axi_aresetn got response %b", response));
     end
 
     // First access from the release, while the solve still runs
@@ -2189,38 +2234,41 @@ module gnss_engine_tb;
     axi_read_raw(ADDR_DOPPLER_STEP, data, response, dropped);
     delay_limit = 2;
     if (dropped || response !== OKAY || data !== step) begin
-      fail($sformatf("DOPPLER_STEP read first after axi_aresetn in a held write: response %b, data 0x%08h, expected OKAY and 0x%08h",
+      fail($sformatf("DOPPLER_STEP read first after axi_aresetn in a solve: response %b, data 0x%08h, expected OKAY and 0x%08h",
                      response, data, step));
     end
     wait_for_irq("the solve across axi_aresetn", SOLVE_WAIT_CYCLES, done_cycle);
     note($sformatf("first read after axi_aresetn answered at cycle %0d, the solve ended at cycle %0d",
                    read_response_cycle, done_cycle));
-    axi_wait_limit = 2000;
     check_register("IRQ_STATUS after a solve across axi_aresetn", ADDR_IRQ_STATUS, SOLVE_DONE);
-    check_register("TABLE_INDEX after a held write cut off by axi_aresetn", ADDR_TABLE_INDEX, WINDOW_ENTRY + 1);
-    check_entry("held write cut off by axi_aresetn", WINDOW_ENTRY, new_entry);
-    check_entry("entry behind a held write cut off by axi_aresetn", WINDOW_ENTRY + 1, ~old_entry);
-    note("axi_aresetn in a held window write done");
+    check_register("TABLE_INDEX after a window write cut off by axi_aresetn", ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    check_entry("window write in a solve cut off by axi_aresetn", WINDOW_ENTRY, old_entry);
+    check_entry("entry behind a window write cut off by axi_aresetn", WINDOW_ENTRY + 1, ~old_entry);
+
+    // The low half is still held, so the second half alone commits the entry
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    write_register(ADDR_TABLE_DATA_HI, new_entry[63:32]);
+    check_entry("second half written after the solve", WINDOW_ENTRY, new_entry);
+    note("axi_aresetn in a window write during a solve done");
   endtask
 
-  // rst_n while a window access waits for the solve: the transfer completes with SLVERR.
-  task automatic core_reset_in_held_access(input bit write);
+  // rst_n from the edge that accepts a window access in a solve: the transfer completes with SLVERR and
+  // the entry keeps its value.
+  task automatic core_reset_in_window_access(input bit write);
     string       what;
     logic [63:0] old_entry;
     logic [63:0] new_entry;
-    logic [63:0] entry;
     logic [31:0] data;
     logic [1:0]  response;
     bit          dropped;
     int          accepted;
 
-    what = write ? "a held window write" : "a held window read";
+    what = write ? "a window write in a solve" : "a window read in a solve";
     old_entry = {random_word(), random_word()};
     new_entry = {random_word(), random_word()};
     power_on();
     start_long_solve(old_entry, new_entry[31:0]);
     accepted = write_address_count + read_address_count;
-    axi_wait_limit = SOLVE_WAIT_CYCLES;
     fork
       if (write) begin
         axi_write_raw(ADDR_TABLE_DATA_HI, new_entry[63:32], 4'hF, response, dropped);
@@ -2229,26 +2277,21 @@ module gnss_engine_tb;
       end
       begin
         wait (write_address_count + read_address_count != accepted);
-        clk_ticks(20);
         if (irq !== 1'b0) begin
-          fail($sformatf("the solve ended before rst_n, so %s was not held", what));
+          fail($sformatf("the solve ended before rst_n, so %s did not meet it", what));
         end
         rst_n = 1'b0;
         #(RESET_MIN_NS);
         rst_n = 1'b1;
       end
     join
-    axi_wait_limit = 2000;
     if (dropped || response !== SLVERR || (!write && data !== 32'h0)) begin
       fail($sformatf("%s at rst_n ended with response %b%s, expected SLVERR", what, response,
                      write ? "" : $sformatf(" and data 0x%08h", data)));
     end
 
     check_reset_values({"after rst_n in ", what}, FE_ACTIVE);
-    read_entry(WINDOW_ENTRY, entry);
-    if (entry !== old_entry && !(write && entry === new_entry)) begin
-      fail($sformatf("entry %0d is 0x%016h after rst_n in %s", WINDOW_ENTRY, entry, what));
-    end
+    check_entry({"entry after rst_n in ", what}, WINDOW_ENTRY, old_entry);
     check_entry({"entry behind it after rst_n in ", what}, WINDOW_ENTRY + 1, ~old_entry);
     note({"rst_n in ", what, " done"});
   endtask
@@ -2329,9 +2372,9 @@ module gnss_engine_tb;
     core_reset_after_command(0);
     axi_reset_after_accesses(1);
     axi_reset_after_accesses(0);
-    axi_reset_in_held_write();
-    core_reset_in_held_access(1);
-    core_reset_in_held_access(0);
+    axi_reset_in_window_write();
+    core_reset_in_window_access(1);
+    core_reset_in_window_access(0);
     check_core_reset_timing();
     check_axi_reset_timing(1);
     check_axi_reset_timing(0);
@@ -2818,6 +2861,168 @@ module gnss_engine_tb;
     check_solution("solve of twelve searched slots and 64 candidates");
   endtask
 
+  // WINDOW ACCESS DURING A SOLVE
+  // A TABLE_DATA_HI write and a TABLE_DATA_LO read in a solve are refused as fast as an unmapped address,
+  // with no effect. A TABLE_DATA_LO write and a TABLE_DATA_HI read are served as before.
+  function automatic void check_response_edges(input string what, input int edges, input int limit);
+    if (edges > limit) begin
+      fail($sformatf("%s answered after %0d axi_clk cycles, an unmapped address after %0d", what, edges, limit));
+    end
+  endfunction
+
+  task automatic run_window_during_solve();
+    logic [63:0] original [64];
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [31:0] held_high;
+    logic [31:0] held_low;
+    logic [31:0] late_low;
+    logic [31:0] data;
+    int          unmapped_write_edges;
+    int          unmapped_read_edges;
+    int          write_edges;
+    int          read_edges;
+    int          start_issue;
+    int          start_response;
+    int          done_cycle;
+
+    watchdog_cycles = 200000;
+    power_on();
+    delay_limit = 0;
+
+    // Unmapped address for the time limit
+    write_expect(12'h054, random_word(), 4'hF, SLVERR);
+    unmapped_write_edges = write_response_edge - write_issue_edge;
+    read_expect(12'h054, data, SLVERR);
+    unmapped_read_edges = read_response_edge - read_issue_edge;
+    expect_equal("read of unmapped 0x054", data, 32'h0);
+    note($sformatf("unmapped write answered after %0d axi_clk cycles, read after %0d", unmapped_write_edges,
+                   unmapped_read_edges));
+
+    // Table and both holding registers
+    run_script("solver_only", "setup");
+    for (int index = 48; index < 64; index++) begin
+      write_entry(index, {random_word(), random_word()});
+    end
+    held_high = random_word();
+    held_low = random_word();
+    write_entry(WINDOW_ENTRY - 1, {held_high, random_word()});
+    for (int index = 0; index < 64; index++) begin
+      read_entry(index, original[index]);
+    end
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY + 1);
+    read_register(ADDR_TABLE_DATA_LO, data);
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    write_register(ADDR_TABLE_DATA_LO, held_low);
+
+    start_solve(start_issue, start_response);
+    write_register(ADDR_IRQ_ENABLE, COMMAND_ERROR);
+    check_register("STATUS after START_SOLVE", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+    irq_hold_value = 1'b0;
+    irq_hold_check = 1;
+
+    // Refused accesses
+    write_expect(ADDR_TABLE_DATA_HI, ~held_high, 4'hF, SLVERR);
+    write_edges = write_response_edge - write_issue_edge;
+    check_response_edges("TABLE_DATA_HI write in a solve", write_edges, unmapped_write_edges);
+    check_register("STATUS after a TABLE_DATA_HI write in a solve", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+    read_expect(ADDR_TABLE_DATA_LO, data, SLVERR);
+    read_edges = read_response_edge - read_issue_edge;
+    check_response_edges("TABLE_DATA_LO read in a solve", read_edges, unmapped_read_edges);
+    expect_equal("TABLE_DATA_LO read in a solve", data, 32'h0);
+    check_register("STATUS after a TABLE_DATA_LO read in a solve", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+    check_register("TABLE_INDEX after refused window accesses", ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    note($sformatf("TABLE_DATA_HI write answered after %0d axi_clk cycles, TABLE_DATA_LO read after %0d",
+                   write_edges, read_edges));
+
+    // Accesses that keep their behaviour
+    check_register("TABLE_DATA_HI read in a solve", ADDR_TABLE_DATA_HI, original[WINDOW_ENTRY + 1][63:32]);
+    check_register("TABLE_INDEX after a TABLE_DATA_HI read in a solve", ADDR_TABLE_INDEX, WINDOW_ENTRY + 1);
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    late_low = random_word();
+    write_expect(ADDR_TABLE_DATA_LO, late_low, 4'b0011, OKAY);
+    held_low[15:0] = late_low[15:0];
+    check_register("IRQ_STATUS after window accesses in a solve", ADDR_IRQ_STATUS, 32'h0);
+    check_register("STATUS after window accesses in a solve", ADDR_STATUS, SOLVE_BUSY | FE_ACTIVE);
+    irq_hold_check = 0;
+
+    write_register(ADDR_IRQ_ENABLE, COMMAND_ERROR | SOLVE_DONE);
+    wait_for_irq("the end of the solve", 200000, done_cycle);
+    finish_solve(start_issue, start_response, done_cycle);
+    run_script("solver_only", "after_solve");
+
+    // Table unchanged, then a commit of the holding register as it stands
+    check_register("TABLE_INDEX after the solve", ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    for (int index = 0; index < 64; index++) begin
+      read_entry(index, entry);
+      if (entry !== original[index]) begin
+        fail($sformatf("table entry %0d is 0x%016h after window accesses in a solve, was 0x%016h", index, entry,
+                       original[index]));
+      end
+    end
+    write_register(ADDR_TABLE_INDEX, WINDOW_ENTRY);
+    write_expect(ADDR_TABLE_DATA_HI, random_word(), 4'b0000, OKAY);
+    check_register("TABLE_INDEX after a commit", ADDR_TABLE_INDEX, WINDOW_ENTRY + 1);
+    expected = {held_high, held_low};
+    check_entry("write holding register after a solve", WINDOW_ENTRY, expected);
+    check_solution("the bench's own solve with window accesses");
+    note("window accesses during a solve done");
+  endtask
+
+  // SOLVE LENGTH
+  // Core cycles of a solve by the solver's schedule, with n slots: 23 per slot for the fit, n + 39 per
+  // column for the norms, then for each candidate n for the residuals, five columns a sweep, and the cost.
+  // A column takes 2n + 9 cycles, but at least n + 15, since a slot's gradient waits for its update. A
+  // best candidate that is not the last one runs once more, without the cost.
+  function automatic int solve_length(input int slots, input int candidates, input int iterations, input bit rerun);
+    int stall;
+    int column;
+    stall = (slots < 6) ? 6 - slots : 0;
+    column = 2 * slots + 9 + stall;
+    return 28 * slots + 197 + candidates * (2 * slots + 8 + 5 * iterations * column)
+           + (rerun ? slots + 8 + 5 * iterations * column - stall : 0);
+  endfunction
+
+  task automatic measure_solve(input logic [11:0] mask, input int candidate_log2, input int iterations);
+    logic [31:0] cycles;
+    logic [31:0] candidate;
+    int          slots;
+    int          expected;
+    real         milliseconds;
+
+    slots = $countones(mask);
+    for (int slot = 0; slot < 12; slot++) begin
+      write_entry(4 * slot, random_geometry());
+      write_entry(4 * slot + 1, {random_word(), random_word()});
+      write_entry(4 * slot + 2, {random_word(), random_word()});
+      write_entry(4 * slot + 3, {random_word(), random_word()});
+    end
+    write_register(ADDR_SOLVE_CFG, {8'(iterations), 5'h0, 3'(candidate_log2), 4'h0, mask});
+    run_solve(4 * solve_length(slots, 1 << candidate_log2, iterations, 1) + 1000);
+    read_register(ADDR_SOLVE_CYCLES, cycles);
+    read_register(ADDR_SOLUTION_CAND, candidate);
+    expected = solve_length(slots, 1 << candidate_log2, iterations, candidate != (1 << candidate_log2) - 1);
+    milliseconds = real'(cycles) * clk_period_ns / 1.0e6;
+    note($sformatf("%0d slots, %0d candidates, %0d sweeps: SOLVE_CYCLES %0d, best candidate %0d, schedule %0d, %0.3f ms",
+                   slots, 1 << candidate_log2, iterations, cycles, candidate, expected, milliseconds));
+    if (int'(cycles) != expected) begin
+      fail($sformatf("SOLVE_CYCLES is %0d, the schedule gives %0d", cycles, expected));
+    end
+    check_solution($sformatf("solve of %0d slots, %0d candidates and %0d sweeps", slots, 1 << candidate_log2,
+                             iterations));
+  endtask
+
+  // The largest settings take about 2.7 million cycles, so this run is kept out of the regular list.
+  task automatic run_solve_length();
+    watchdog_cycles = 3200000;
+    delay_limit = 0;
+    power_on();
+    measure_solve(12'h001, 0, 1);
+    measure_solve(12'h013, 2, 5);
+    measure_solve(12'hFFF, 3, 16);
+    measure_solve(12'hFFF, 6, 255);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2857,6 +3062,8 @@ module gnss_engine_tb;
       "reset_link":      run_reset_link();
       "registers_race":  run_registers_race();
       "prn_sweep":       run_prn_sweep();
+      "window_during_solve": run_window_during_solve();
+      "solve_length":    run_solve_length();
       default: begin
         fail($sformatf("unknown run '%s'", test_name));
       end
