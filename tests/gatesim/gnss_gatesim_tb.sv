@@ -14,21 +14,29 @@ module gnss_gatesim_tb;
   localparam logic [11:0] ADDR_DOPPLER_STEP  = 12'h028;
   localparam logic [11:0] ADDR_REVISION      = 12'h02C;
   localparam logic [11:0] ADDR_BINS_DONE     = 12'h048;
+  localparam logic [11:0] ADDR_SOLVE_CYCLES  = 12'h04C;
   localparam logic [11:0] ADDR_TABLE_INDEX   = 12'h080;
+  localparam logic [11:0] ADDR_TABLE_DATA_LO = 12'h084;
+  localparam logic [11:0] ADDR_TABLE_DATA_HI = 12'h088;
 
   localparam logic [31:0] ID_VALUE           = 32'h474E_5353;
   localparam logic [31:0] START_SEARCH       = 32'h1;
+  localparam logic [31:0] START_SOLVE        = 32'h2;
+  localparam logic [31:0] SOLVE_BUSY         = 32'h4;
   localparam logic [31:0] FE_ACTIVE          = 32'h8;
   localparam logic [31:0] CAPTURE_DONE       = 32'h01;
   localparam logic [31:0] CAPTURE_ABORT      = 32'h02;
   localparam logic [31:0] BIN_DONE           = 32'h04;
   localparam logic [31:0] SEARCH_DONE        = 32'h08;
+  localparam logic [31:0] SOLVE_DONE         = 32'h10;
   localparam logic [1:0]  OKAY               = 2'b00;
+  localparam logic [1:0]  SLVERR             = 2'b10;
 
   // CASE AND LIMITS
   // Slot 0 of the product case is one Doppler bin of one satellite over a 1 ms capture.
   localparam string CASE_NAME          = "product";
   localparam int    SEARCH_SLOTS       = 1;
+  localparam string SOLVE_CASE         = "short_solve";
   localparam int    SAMPLES_PER_MS     = 4096;
   localparam int    SAMPLE_CAPACITY    = 2 * SAMPLES_PER_MS;
   localparam int    SCRIPT_LINES       = 64;
@@ -40,7 +48,17 @@ module gnss_gatesim_tb;
   localparam int    AXI_WAIT_LIMIT     = 2000;
   localparam int    CAPTURE_LIMIT      = 40000;
   localparam int    SEARCH_LIMIT       = 40000;
+  localparam int    SOLVE_LIMIT        = 40000;
   localparam int    WATCHDOG_CYCLES    = 150000;
+
+  // WINDOW DURING THE SOLVE
+  // The refused write aims at slot 1's geometry entry, which the solve reads. Entries 48 and up are the host's.
+  localparam logic [5:0]  TARGET_ENTRY       = 6'd4;
+  localparam logic [5:0]  HOLD_ENTRY         = 6'd48;
+  localparam logic [5:0]  COMMIT_ENTRY       = 6'd49;
+  localparam logic [31:0] HOLD_LO            = 32'h5A0F_C3E1;
+  localparam logic [31:0] HOLD_HI            = 32'h3C96_A5E7;
+  localparam logic [31:0] REFUSED_HI         = 32'hC369_5A18;
 
   // DUT PORTS
   logic        clk;
@@ -126,6 +144,7 @@ module gnss_gatesim_tb;
   logic [7:0]  metal_revision = 8'h00;
   int          failures = 0;
   bit          monitors_on = 0;
+  int          access_cycles = 0;      // clk cycles from the last transfer's valid to its response
 
   logic [4:0]  sample_memory [SAMPLE_CAPACITY];
   logic [47:0] script_memory [SCRIPT_LINES];
@@ -225,15 +244,18 @@ module gnss_gatesim_tb;
 
   // AXI4-LITE MASTER
   // One transfer at a time. A handshake is seen from values read just before the edge that completes it.
-  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response);
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hF);
     bit address_done;
     bit data_done;
     int waited;
+    int issued;
     axi_tick();
+    issued = cycle_count;
     axi_awaddr = address;
     axi_awprot = 3'h0;
     axi_wdata = data;
-    axi_wstrb = 4'hF;
+    axi_wstrb = strobe;
     axi_awvalid = 1'b1;
     axi_wvalid = 1'b1;
     address_done = 0;
@@ -260,6 +282,7 @@ module gnss_gatesim_tb;
       axi_sample();
       if (axi_bvalid === 1'b1) begin
         response = axi_bresp;
+        access_cycles = cycle_count - issued;
         break;
       end
       if (++waited > AXI_WAIT_LIMIT) begin
@@ -275,7 +298,9 @@ module gnss_gatesim_tb;
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int waited;
+    int issued;
     axi_tick();
+    issued = cycle_count;
     axi_araddr = address;
     axi_arprot = 3'h0;
     axi_arvalid = 1'b1;
@@ -304,6 +329,7 @@ module gnss_gatesim_tb;
       if (axi_rvalid === 1'b1) begin
         data = axi_rdata;
         response = axi_rresp;
+        access_cycles = cycle_count - issued;
         break;
       end
       if (++waited > AXI_WAIT_LIMIT) begin
@@ -337,6 +363,19 @@ module gnss_gatesim_tb;
     expect_equal(what, data, expected, mask);
   endtask
 
+  task automatic read_entry(input string what, input logic [5:0] index, output logic [63:0] entry);
+    logic [1:0] response;
+    write_register(ADDR_TABLE_INDEX, {26'h0, index});
+    axi_read(ADDR_TABLE_DATA_LO, entry[31:0], response);
+    if (response !== OKAY) begin
+      fail($sformatf("%s: TABLE_DATA_LO read of entry %0d, response %b", what, index, response));
+    end
+    axi_read(ADDR_TABLE_DATA_HI, entry[63:32], response);
+    if (response !== OKAY) begin
+      fail($sformatf("%s: TABLE_DATA_HI read of entry %0d, response %b", what, index, response));
+    end
+  endtask
+
   task automatic wait_for_irq(input string what, input int limit);
     int waited;
     waited = 0;
@@ -356,14 +395,14 @@ module gnss_gatesim_tb;
   // CASE FILES
   // Script lines as in the RTL bench: write, read and compare, read and compare under the next line's mask.
   // Entries of slots that this run does not search are passed over, and BINS_DONE is this run's count.
-  task automatic run_script(input string part);
+  task automatic run_script(input string case_name, input string part);
     string       path;
     logic [3:0]  operation;
     logic [11:0] address;
     logic [31:0] data;
     logic [31:0] mask;
     int          slot;
-    path = {"tests/cases/", CASE_NAME, "/", part, ".hex"};
+    path = {"tests/cases/", case_name, "/", part, ".hex"};
     foreach (script_memory[line]) begin
       script_memory[line] = SCRIPT_UNUSED;
     end
@@ -449,6 +488,14 @@ module gnss_gatesim_tb;
     logic [31:0] expected_timestamp;
     logic [31:0] search_cfg;
     int          revision;
+    logic [63:0] target_before;
+    logic [63:0] entry;
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          write_cycles;
+    int          read_cycles;
+    int          solve_issued;
+    int          solve_cycles;
 
     revision = 0;
     void'($value$plusargs("metal_revision=%d", revision));
@@ -497,7 +544,7 @@ module gnss_gatesim_tb;
     check_register("STATUS after reset", ADDR_STATUS, FE_ACTIVE);
 
     // CAPTURE
-    run_script("setup");
+    run_script(CASE_NAME, "setup");
     write_register(ADDR_SEARCH_CFG, 32'h0000_0100 | SEARCH_SLOTS);
     check_register("CTRL of the case", ADDR_CTRL, 32'h10, 32'h17);
     write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT);
@@ -523,8 +570,87 @@ module gnss_gatesim_tb;
     wait_for_irq("the end of the search", SEARCH_LIMIT);
     check_register("IRQ_STATUS after the search", ADDR_IRQ_STATUS, BIN_DONE | SEARCH_DONE);
     write_register(ADDR_IRQ_STATUS, BIN_DONE | SEARCH_DONE);
-    run_script("after_search");
+    run_script(CASE_NAME, "after_search");
     $display("search of %0d bin done at cycle %0d", SEARCH_SLOTS, cycle_count);
+
+    // SHORT SOLVE
+    check_register("REVISION after the search", ADDR_REVISION, {24'h0, metal_revision});
+    run_script(SOLVE_CASE, "setup");
+
+    // The write holding register is set to a known word, and that word is committed once to the host's entry.
+    write_register(ADDR_TABLE_INDEX, {26'h0, HOLD_ENTRY});
+    write_register(ADDR_TABLE_DATA_LO, HOLD_LO);
+    write_register(ADDR_TABLE_DATA_HI, HOLD_HI);
+    read_entry("target entry before the solve", TARGET_ENTRY, target_before);
+    write_register(ADDR_TABLE_INDEX, {26'h0, TARGET_ENTRY});
+    write_register(ADDR_IRQ_ENABLE, SOLVE_DONE);
+
+    // The command write and the STATUS read are the ordinary accesses that bound the refused ones.
+    solve_issued = cycle_count;
+    write_register(ADDR_COMMAND, START_SOLVE);
+    write_cycles = access_cycles;
+    $display("solve started at cycle %0d", cycle_count);
+    check_register("STATUS before the window accesses", ADDR_STATUS, FE_ACTIVE | SOLVE_BUSY);
+    read_cycles = access_cycles;
+
+    // WINDOW ACCESSES DURING THE SOLVE
+    axi_write(ADDR_TABLE_DATA_HI, REFUSED_HI, response);
+    if (response !== SLVERR) begin
+      fail($sformatf("TABLE_DATA_HI write during the solve: response %b, expected SLVERR", response));
+    end
+    if (access_cycles > write_cycles) begin
+      fail($sformatf("TABLE_DATA_HI write during the solve: answered after %0d cycles, an ordinary write took %0d",
+                     access_cycles, write_cycles));
+    end
+    $display("refused TABLE_DATA_HI write answered after %0d cycles (ordinary write %0d)", access_cycles,
+             write_cycles);
+
+    axi_read(ADDR_TABLE_DATA_LO, data, response);
+    if (response !== SLVERR) begin
+      fail($sformatf("TABLE_DATA_LO read during the solve: response %b, expected SLVERR", response));
+    end
+    expect_equal("TABLE_DATA_LO read during the solve", data, 32'h0);
+    if (access_cycles > read_cycles) begin
+      fail($sformatf("TABLE_DATA_LO read during the solve: answered after %0d cycles, an ordinary read took %0d",
+                     access_cycles, read_cycles));
+    end
+    $display("refused TABLE_DATA_LO read answered after %0d cycles (ordinary read %0d)", access_cycles,
+             read_cycles);
+
+    check_register("STATUS after the window accesses", ADDR_STATUS, FE_ACTIVE | SOLVE_BUSY);
+
+    // RESULT OF THE SOLVE
+    wait_for_irq("the end of the solve", SOLVE_LIMIT);
+    $display("solve done at cycle %0d", cycle_count);
+    check_register("IRQ_STATUS after the solve", ADDR_IRQ_STATUS, SOLVE_DONE);
+    write_register(ADDR_IRQ_STATUS, SOLVE_DONE);
+    run_script(SOLVE_CASE, "after_solve");
+    axi_read(ADDR_SOLVE_CYCLES, data, response);
+    solve_cycles = int'(data);
+    if (response !== OKAY || $isunknown(data) || solve_cycles == 0 || solve_cycles > cycle_count - solve_issued) begin
+      fail($sformatf("SOLVE_CYCLES reads 0x%08h (response %b), the bench saw at most %0d cycles", data, response,
+                     cycle_count - solve_issued));
+    end
+
+    // NO EFFECT OF THE REFUSED ACCESSES
+    check_register("TABLE_INDEX after the solve", ADDR_TABLE_INDEX, {26'h0, TARGET_ENTRY});
+    read_entry("target entry after the solve", TARGET_ENTRY, entry);
+    if (entry !== target_before) begin
+      fail($sformatf("entry %0d after the solve: 0x%016h, before it 0x%016h", TARGET_ENTRY, entry, target_before));
+    end
+
+    // A TABLE_DATA_HI write with no strobe commits the holding register as it stands.
+    write_register(ADDR_TABLE_INDEX, {26'h0, COMMIT_ENTRY});
+    axi_write(ADDR_TABLE_DATA_HI, REFUSED_HI, response, 4'h0);
+    if (response !== OKAY) begin
+      fail($sformatf("TABLE_DATA_HI write with no strobe: response %b", response));
+    end
+    read_entry("holding register after the solve", COMMIT_ENTRY, entry);
+    if (entry !== {HOLD_HI, HOLD_LO}) begin
+      fail($sformatf("write holding register after the solve: 0x%016h, expected 0x%016h", entry,
+                     {HOLD_HI, HOLD_LO}));
+    end
+    $display("solve of %s done in %0d cycles", SOLVE_CASE, solve_cycles);
 
     repeat (20) clk_tick();
     $display("GATESIM simulated %0.1f ns, %0d clk cycles", $realtime, cycle_count);
