@@ -52,7 +52,7 @@ of the logic registers are the unit's. Spare gates and tie cells are dont_touch.
 not, because the clock tree builder refuses a dont_touch register. Their clock pin is tied, so
 they stay off the scan chains.
 
-The REVISION register at 0x02C (doc/interface.rst) reads an 8-bit METAL_REVISION field. Each
+The REVISION register at 0x02C (interface specification, Registers) reads an 8-bit METAL_REVISION field. Each
 bit is driven by its own tie cell, ``u_regs.u_metal_revision.u_bitN_drive``, and a tie cell of
 the other value, ``u_bitN_spare``, stands beside it with its output open. Synthesis and the
 layout stages keep all sixteen cells.
@@ -60,8 +60,10 @@ layout stages keep all sixteen cells.
 Patch files
 -----------
 
-A change is a folder under ``eco/`` with two files. ``layout.patch`` lists the edits of the
-routed netlist, one a line, and ``#`` starts a comment:
+A change is a folder under ``eco/`` with a layout patch for each revision,
+``layout_A.patch`` and ``layout_B.patch``, since the cells of revision B stand elsewhere, and
+``rtl.patch``, the one RTL change. A layout patch lists the edits of the routed netlist, one a
+line, and ``#`` starts a comment:
 
 .. list-table::
    :header-rows: 1
@@ -73,32 +75,41 @@ routed netlist, one a line, and ``#`` starts a comment:
    * - ``connect INSTANCE PIN NET``
      - moves the pin from its net, if it has one, to NET
    * - ``disconnect INSTANCE PIN``
-     - leaves the pin open
+     - takes the pin off its net. An output keeps a net of its own with no load
+       (``eco_open_...``), as synthesis leaves an unused output.
 
 NET may also be written ``INSTANCE/PIN``, the net on that pin when the line is applied, which
 keeps a patch valid where buffer and net names change between layouts. A line that would add,
-remove, move or resize a cell is refused with the whole patch. ``rtl.patch`` is the same change
-as a unified diff against ``rtl/``, which stays out of the released RTL.
+remove, move or resize a cell is refused with the whole patch. A net that the edits leave with
+no pin is removed. ``rtl.patch`` is the RTL change as a diff of ``rtl/`` against the base's
+commit, and ``make eco-rtl-check`` fails when it is not.
+
+Before the stage kept an open output on a net, the rehearsal of release 1.2 left the tie-low
+cell of METAL_REVISION bit 0 with no net at all. The netlist that sign-off writes then lists
+that cell with no pin, and the frozen comparison counted it as removed (``cells_removed`` 1)
+although the DEF still placed it. The same layout with the output on a net of its own gave
+``cells_removed`` 0.
 
 Stage
 -----
 
-``make eco-build ECO=NAME`` copies revision A's routed database into
-``build/gnss_engine/A_eco``, applies the layout patch (``flow/metal_eco.tcl``), removes the wires
-of every net whose pins changed, and routes them again by incremental global and detailed
-routing, with antennas cured by metal jumpers alone. It fails on a router or antenna violation,
-and on any cell that differs from the start in master, place or orientation, fill included. It
-then streams the GDS, applies the RTL patch to a copy of ``rtl/``, synthesizes that copy, and
-proves the ECO's routed netlist equal to the patched RTL. ``make signoff-eco`` signs the result
-off with ``signoff/gnss_engine_eco.toml``: the same locked limits as the release, the patched RTL
-with the bench expecting the new metal revision, and ``[frozen]`` from revision A's routed DEF
-with the base layers, the pins and the outline kept.
+A release made in metal alone builds with ``LAYOUT=eco``, the default in release 1.3. Release
+1.2's layouts are first built from its commit (df4582b) in ``build/release_1.2`` by that
+commit's own make and scripts. The DEF and GDS of each revision are then compared with those of
+run r10 by the hashes in ``runs/release_1_2_base.sha256`` (``scripts/layout_hash.py``, which
+zeroes the dates in the GDS headers), and a mismatch stops the build. ``make eco-base-fault``
+shows the check refusing a DEF with one cell moved by one site.
 
-Rehearsal
----------
+``make gds REVISION=A`` (or B) then copies the base database into ``build/gnss_engine/A``,
+applies the revision's patch (``flow/metal_eco.tcl``), removes the wires of every net whose
+pins changed, and routes them again by incremental global and detailed routing, with antennas
+cured by metal jumpers alone. It fails on a router or antenna violation, on any cell that
+differs from the start in master, place or orientation, fill included, and on a negative setup
+or hold slack in any loaded corner. The stage's report
+(``12_metal_eco_report.txt``) lists every net routed again with its wire length and every spare
+cell used with its nets. ``make spare-report`` gives the spares left by kind and unit region.
 
-``eco/rehearsal`` flips METAL_REVISION to 1, by moving bit 0's wire from its tie-low driver to
-the tie-high cell beside it, and holds ``irq`` low while ``scan_mode`` is high. The second change
-is an inverter and a NOR2 of the spare module nearest to the ``irq`` register, put between that
-register and the port's output buffer. Its result is recorded in runs/r10_release_1_2.rst. The
-rehearsal's layout is not a release.
+Each revision is then signed off with its own configuration: the same locked limits, the new
+RTL, and ``[frozen]`` from that revision's release 1.2 routed DEF with the base layers, the pins
+and the outline kept. The ECO's routed netlist is proved equal to the new RTL after resynthesis
+(``make eqcheck EQ_DB=build/gnss_engine/A/final.odb``).
