@@ -16,8 +16,9 @@ BASE_ROOT := $(BUILD_DIR)/release_$(BASE_RELEASE)
 BASE_LAYOUTS := $(BASE_ROOT)/build/$(DESIGN)
 BASE_HASHES := runs/release_1_2_base.sha256
 BASE_THREADS ?= 8
+BASE_LOG = $(abspath $(BASE_ROOT))/base_$(1).log
 BASE_MAKE = cd $(BASE_ROOT) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BUILD_DIR -u REVISION \
-  -u STAGE_DIR -u SYNTH_DIR -u THREADS $(MAKE) --no-print-directory THREADS=$(BASE_THREADS)
+  -u STAGE_DIR -u SYNTH_DIR -u THREADS -u LAYOUT $(MAKE) --no-print-directory THREADS=$(BASE_THREADS)
 
 .PHONY: base-layers metal-eco eco-base-check eco-base-fault eco-rtl-check metal-eco-fault
 .PRECIOUS: $(BASE_LAYOUTS)/%/final.gds
@@ -29,10 +30,10 @@ $(BASE_ROOT)/.commit:
 
 # Revision B's base is built from A's, so the two are made in turn.
 $(BASE_LAYOUTS)/A/final.gds: $(BASE_ROOT)/.commit
-	$(BASE_MAKE) gds REVISION=A > $(BASE_ROOT)/base_A.log 2>&1 || { tail -30 $(BASE_ROOT)/base_A.log; exit 1; }
+	$(BASE_MAKE) gds REVISION=A > $(call BASE_LOG,A) 2>&1 || { tail -30 $(call BASE_LOG,A); exit 1; }
 
 $(BASE_LAYOUTS)/B/final.gds: $(BASE_ROOT)/.commit $(BASE_LAYOUTS)/A/final.gds
-	$(BASE_MAKE) gds REVISION=B > $(BASE_ROOT)/base_B.log 2>&1 || { tail -30 $(BASE_ROOT)/base_B.log; exit 1; }
+	$(BASE_MAKE) gds REVISION=B > $(call BASE_LOG,B) 2>&1 || { tail -30 $(call BASE_LOG,B); exit 1; }
 
 base-layers: $(BASE_LAYOUTS)/$(REVISION)/final.gds
 
