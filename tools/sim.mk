@@ -13,7 +13,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ":") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-# One simulation for each entry of the bench's plusargs, named like sign-off's runs.
+# One simulation for each entry of the bench's plusargs, named like sign-off's runs. A failed RTL assertion leaves
+# BENCH PASS in the log and only sets the simulator's exit code, so both are read.
 sim: $(RTL_FILES) $(BENCH_FILES) design.json
 	@mkdir -p $(BUILD_DIR)/sim
 	@for entry in $(BENCH_PLUSARGS); do \
@@ -21,7 +22,8 @@ sim: $(RTL_FILES) $(BENCH_FILES) design.json
 	  name=$$(echo $$entry | tr -d '+' | tr ':' ','); \
 	  $(SIM) --top gnss_engine_tb +define+FUNCTIONAL -Itb --timescale 1ns/1ps \
 	    $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $$arguments > $(BUILD_DIR)/sim/$$name.log 2>&1; \
-	  if tail -1 $(BUILD_DIR)/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS $$name"; \
+	  code=$$?; \
+	  if [ $$code = 0 ] && tail -1 $(BUILD_DIR)/sim/$$name.log | grep -qx "BENCH PASS"; then echo "PASS $$name"; \
 	  else tail -20 $(BUILD_DIR)/sim/$$name.log; echo "FAIL $$name"; exit 1; fi; \
 	done
 
@@ -108,3 +110,60 @@ xcheck-fault: $(RTL_FILES) $(XCHECK_BENCH)
 	  grep -m 1 "axi_bvalid is unknown" $(XCHECK_DIR)/fault/xcheck.log; echo "four-state check fails as expected"
 
 .PHONY: scan-sim scan-sim-fault xcheck xcheck-fault
+
+# WINDOW ACCESS MUTANTS
+# Every mutant of the list runs the window runs on its own copy of rtl/, and is killed when one of them does
+# not end with BENCH PASS. An unchanged copy runs beside them and must pass, or the harness is at fault.
+# A failed RTL assertion does not stop the bench from printing BENCH PASS, so the control must also exit with 0.
+WINDOW_MUTANT_LIST := tests/mutants/window_slverr.txt
+WINDOW_MUTANT_DIR = $(BUILD_DIR)/window_mutants
+WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=1 +test=solver_only:+metal_revision=1
+WINDOW_MUTANT_JOBS := 4
+WINDOW_MUTANT_SIM = $(SIM) --threads 1 --build-threads 1 --top gnss_engine_tb +define+FUNCTIONAL -Itb \
+  --timescale 1ns/1ps $(SIM_MODELS) $(patsubst rtl/%,$(WINDOW_MUTANT_DIR)/$$1/rtl/%,$(RTL_FILES)) $(BENCH_FILES)
+
+window-mutants: $(RTL_FILES) $(BENCH_FILES) $(WINDOW_MUTANT_LIST) tests/mutants/apply_mutant.py
+	@rm -rf $(WINDOW_MUTANT_DIR) && mkdir -p $(WINDOW_MUTANT_DIR)
+	@names=$$(python3 tests/mutants/apply_mutant.py --list $(WINDOW_MUTANT_LIST) --names) || exit 1; \
+	python3 tests/mutants/apply_mutant.py --list $(WINDOW_MUTANT_LIST) --output $(WINDOW_MUTANT_DIR)/control || exit 1; \
+	for name in $$names; do \
+	  python3 tests/mutants/apply_mutant.py --list $(WINDOW_MUTANT_LIST) --mutant $$name \
+	    --output $(WINDOW_MUTANT_DIR)/$$name || exit 1; \
+	done; \
+	\
+	for name in control $$names; do \
+	  for entry in $(WINDOW_MUTANT_RUNS); do echo $$name $$entry; done; \
+	done | xargs -n 2 -P $(WINDOW_MUTANT_JOBS) sh -c ' \
+	  run=$(WINDOW_MUTANT_DIR)/$$1/$$(echo $$2 | tr -d + | tr : ,); \
+	  start=$$(date +%s%N); \
+	  $(WINDOW_MUTANT_SIM) --status $$run.status $$(echo $$2 | tr : " ") > $$run.log 2>&1; \
+	  echo $$? > $$run.exit; \
+	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $$run.ms' window-mutant-run; \
+	\
+	status=0; \
+	for name in control $$names; do \
+	  killed=; message=; lost=; milliseconds=0; \
+	  for entry in $(WINDOW_MUTANT_RUNS); do \
+	    label=$$(echo $$entry | tr -d + | tr : ,); \
+	    run=$(WINDOW_MUTANT_DIR)/$$name/$$label; \
+	    milliseconds=$$((milliseconds + $$(cat $$run.ms 2>/dev/null || echo 0))); \
+	    if ! head -1 $$run.status 2>/dev/null | grep -q "^ran"; then \
+	      tail -5 $$run.log; lost="$$lost $$label"; continue; \
+	    fi; \
+	    if ! tail -1 $$run.log | grep -qx "BENCH PASS" || { [ $$name = control ] && [ "$$(cat $$run.exit)" != 0 ]; }; then \
+	      killed="$$killed $$label"; \
+	      [ -n "$$message" ] || message=$$(grep -m 1 "^BENCH FAIL" $$run.log || grep -m 1 "^ERROR" $$run.log \
+	        || echo "exit $$(cat $$run.exit) after: $$(tail -1 $$run.log)"); \
+	    fi; \
+	  done; \
+	  message=$$(echo "$$message" | sed "s|$(WINDOW_MUTANT_DIR)/$$name/||" | cut -c 1-100); \
+	  seconds=$$(printf "%d.%01d" $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))); \
+	  if [ -n "$$lost" ]; then echo "$$name NOT JUDGED, did not start:$$lost"; status=1; \
+	  elif [ $$name = control ] && [ -n "$$killed" ]; then echo "control FAILED in$$killed, $$seconds s: $$message"; status=1; \
+	  elif [ $$name = control ]; then echo "control passes every run, $$seconds s"; \
+	  elif [ -n "$$killed" ]; then echo "$$name killed by$$killed, $$seconds s: $$message"; \
+	  else echo "$$name SURVIVED, $$seconds s"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: window-mutants
