@@ -186,4 +186,5 @@ image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
-  antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check
+  antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check \
+  window-mutants
