@@ -184,6 +184,20 @@ image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 	$(MAKE) --no-print-directory finish REVISION=B
 	$(PYTHON) scripts/unit_image.py $(BUILD_DIR)/$(DESIGN)/B/final.def -o doc/images/gnss_engine_B_units.png
 
+# PICTURES OF THE METAL ECO
+# A close-up of each revision's patch: the spare gates used, the logic they join and every net routed again, and
+# METAL_REVISION bit 0's tie cells with the net's route before the ECO in grey.
+ECO_IMAGE = $(PYTHON) scripts/eco_image.py $(BUILD_DIR)/$(DESIGN)/$(1)/final.def \
+  $(BUILD_DIR)/$(DESIGN)/$(1)/12_metal_eco_report.txt -o doc/images/$(DESIGN)_$(1)_eco.png \
+  --ties doc/images/$(DESIGN)_$(1)_eco_ties.png --base $(BASE_LAYOUTS)/$(1)/final.def
+
+.PHONY: eco-image
+eco-image:
+	$(MAKE) --no-print-directory metal-eco REVISION=A
+	$(MAKE) --no-print-directory metal-eco REVISION=B
+	$(call ECO_IMAGE,A)
+	$(call ECO_IMAGE,B)
+
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
   antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check \
