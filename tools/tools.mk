@@ -334,7 +334,8 @@ early: $(STAGE_DIR)/6_place.def
 # FLOORPLAN AND SCAN TARGETS
 CHAINS ?= $(SCAN_STITCH)
 check-floorplan: $(STAGE_DIR)/6_place.def
-	$(PYTHON) scripts/check_floorplan.py $(if $(filter 1,$(CHAINS)),--chains) $(STAGE_DIR)/6_place.def
+	$(PYTHON) scripts/check_floorplan.py $(if $(filter 1,$(CHAINS)),--chains) \
+	  $(addprefix --known-miss ,$(FLOORPLAN_KNOWN_MISSES)) $(STAGE_DIR)/6_place.def
 
 # PLANTED FAULTS
 # Both checks must fail on a bad input. The floorplan check's whole report is compared, the flow check's by
