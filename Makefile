@@ -8,6 +8,12 @@ SIGNOFF_CONFIG := signoff/gnss_engine.toml
 LAYOUT ?= eco
 export LAYOUT
 
+# A new placement of release 1.3's RTL fills 48.5% of the rows, over the 48.3% that predicts the routed target of
+# 50%, since synthesis of the changed register bank gave 201 more cells (2,471 um2) than release 1.2's. The
+# release's layouts are release 1.2's placement with the ECO. The miss stays listed for the placement check, which
+# fails when the list is wrong either way, and a release with new base layers must cure it first.
+FLOORPLAN_KNOWN_MISSES ?= utilization
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/spares.mk

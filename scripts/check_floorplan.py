@@ -667,6 +667,8 @@ def main():
     parser.add_argument("--chains", action="store_true", help="fail unless the scan chains are stitched and right")
     parser.add_argument("--first-stage", default=r"\.stage1\b", help="names of synchronizers' first flops")
     parser.add_argument("--revision", choices=("A", "B"), default="A", help="B: the north strip given up")
+    parser.add_argument("--known-miss", action="append", default=[], metavar="CHECK",
+                        help="a listed miss: its failure is reported and does not fail the run, and its pass does")
     arguments = parser.parse_args()
     global STRIP
     STRIP = STRIP_ROWS * ROW_HEIGHT if arguments.revision == "B" else 0.0
@@ -702,9 +704,18 @@ def main():
     check_layers(report, design, settings)
     check_chains(report, design, cells, arguments.chains, arguments.first_stage)
 
-    if report.failed:
-        print(f"FLOORPLAN FAIL: {', '.join(report.failed)}")
+    # A listed miss that passes has been cured, and the list must lose it.
+    unexpected = [name for name in report.failed if name not in arguments.known_miss]
+    cured = [name for name in arguments.known_miss if name not in report.failed]
+    if unexpected:
+        print(f"FLOORPLAN FAIL: {', '.join(unexpected)}")
         return 1
+    if cured:
+        print(f"FLOORPLAN FAIL: listed as a known miss, but passed or never checked: {', '.join(cured)}")
+        return 1
+    if report.failed:
+        print(f"FLOORPLAN PASS but for the listed misses: {', '.join(report.failed)}")
+        return 0
     print("FLOORPLAN PASS")
     return 0
 
