@@ -74,8 +74,16 @@ signoff-revision-%:
 signoff-revision: feed-points-check signoff-$(REVISION)
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
 	$(MAKE) gatesim
-	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation spare-report
+	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation spare-report eco-routes
 	$(MAKE) eqcheck EQ_DB=$(STAGE_DIR)/final.odb
+
+# NETS THE ECO CHANGED
+# Every net of the ECO layout that differs from the base in pins or wires, with the nets that the detailed router
+# moved on its own to clear a violation, which the stage's report does not name.
+.PHONY: eco-routes
+eco-routes: $(STAGE_DIR)/final.def
+	$(PYTHON) scripts/eco_routes.py $(BASE_LAYOUTS)/$(REVISION)/final.def $(STAGE_DIR)/final.def \
+	  -o $(STAGE_DIR)/eco_routes.txt
 
 # STRICT ANTENNA CHECK
 # A run-time copy of the kit's antenna deck that no longer counts a diode which only a higher
