@@ -10,11 +10,11 @@ gnss_engine,exceptions,12
 gnss_engine,hold_slack_ns,0.049016
 gnss_engine,max_delays_ns,8.6956
 gnss_engine,period_ns,8.6956
-gnss_engine,power_mw,29.3342
+gnss_engine,power_mw,29.3344
 gnss_engine,setup_slack_ns,0.849322
-gnss_engine,synth_cells,37878
+gnss_engine,synth_cells,38079
 gnss_engine,timed_endpoints,24696
-gnss_engine,wire_length_um,2.86451e+06
+gnss_engine,wire_length_um,2.86472e+06
 gnss_engine_b,bench_bin_cycles,11443
 gnss_engine_b,bench_search_end_ns,1.87234e+06
 gnss_engine_b,bench_search_start_ns,506495
@@ -23,14 +23,14 @@ gnss_engine_b,core_area_um2,3.31821e+06
 gnss_engine_b,die_area_um2,3.37568e+06
 gnss_engine_b,excepted_endpoints,3068
 gnss_engine_b,exceptions,12
-gnss_engine_b,hold_slack_ns,0.06748
+gnss_engine_b,hold_slack_ns,0.067623
 gnss_engine_b,max_delays_ns,8.6956
 gnss_engine_b,period_ns,8.6956
-gnss_engine_b,power_mw,29.7372
-gnss_engine_b,setup_slack_ns,0.127117
-gnss_engine_b,synth_cells,37878
+gnss_engine_b,power_mw,29.7377
+gnss_engine_b,setup_slack_ns,0.127119
+gnss_engine_b,synth_cells,38079
 gnss_engine_b,timed_endpoints,24696
-gnss_engine_b,wire_length_um,2.73719e+06
+gnss_engine_b,wire_length_um,2.73882e+06
 gnss_engine_eco,bench_bin_cycles,11443
 gnss_engine_eco,bench_search_end_ns,1.87234e+06
 gnss_engine_eco,bench_search_start_ns,506495
