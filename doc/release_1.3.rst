@@ -7,8 +7,8 @@ SOLVE_BUSY is set now completes at once with SLVERR and no effect, where release
 with no response until the solve ended, up to 23.8 ms. METAL_REVISION reads 1. Both
 revisions were built and signed off by ``make signoff`` in a clean clone of commit
 26339b4 (run r11), with ``signoff`` 1.6d and the kit's cell Liberty, revision 0.1.4.
-Release 1.3 is the commit that adds this note and the run record, after the one that records
-r11 in ``runs/signoff.csv``. ``signoff run --release`` passed for revision A and for revision B on
+Release 1.3 is commit cd4550d, which holds this note, the run record and ``runs/signoff.csv``;
+the commit after it only names it here and in the README. ``signoff run --release`` passed for revision A and for revision B on
 the same layouts (31 checks each, record included).
 
 What changed from 1.2
