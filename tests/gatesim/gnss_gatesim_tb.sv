@@ -242,6 +242,16 @@ module gnss_gatesim_tb;
     end
   end
 
+  // SCAN ENABLE RECORD
+  // scan_en is logged at the start and at every change. The judge of the run passes over a timing-check violation
+  // at a scan data input only where this record shows scan_en low.
+  initial begin
+    forever begin
+      $display("scan_en %b at %0.3f ns", scan_en, $realtime);
+      @(scan_en);
+    end
+  end
+
   // AXI4-LITE MASTER
   // One transfer at a time. A handshake is seen from values read just before the edge that completes it.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, output logic [1:0] response,
