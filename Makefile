@@ -212,6 +212,40 @@ eco-image:
 	$(call ECO_IMAGE,A)
 	$(call ECO_IMAGE,B)
 
+# POWER BREAKDOWN
+# Power of a routed layout at the typical corner with sign-off's parasitics, by class, unit and workload phase, and
+# in idle, from activity that the simulator writes on the routed netlist (tools/power.mk). The whole workload must
+# come within 2% of sign-off's power_mw; POWER_EXPLAIN states why a larger difference is accepted. The planted case
+# is a workload log that lacks the end of the search, so two windows have no bound.
+POWER_LAYOUT ?= $(STAGE_DIR)
+POWER_SIGNOFF ?= $(BUILD_DIR)/signoff/$(DESIGN)$(if $(filter B,$(REVISION)),_b)
+POWER_DIR ?= $(BUILD_DIR)/power/$(REVISION)
+POWER_THREADS ?= 4
+POWER_IDLE_START_NS ?= 20000
+POWER_IDLE_NS ?= 200000
+POWER_EXPLAIN ?=
+POWER_REPORT = python3 scripts/power_breakdown.py --layout $(POWER_LAYOUT) --signoff $(POWER_SIGNOFF) \
+  --threads $(POWER_THREADS)
+
+include tools/power.mk
+
+.PHONY: power-breakdown power-idle power-breakdown-fault
+
+power-breakdown: $(POWER_ACTIVITY)/windows.done
+	$(POWER_REPORT) workload --activity $(POWER_ACTIVITY) --out $(POWER_DIR)/workload \
+	  $(if $(POWER_EXPLAIN),--explain "$(POWER_EXPLAIN)")
+
+power-idle: $(POWER_ACTIVITY)/idle.saif
+	$(POWER_REPORT) idle --activity $(POWER_ACTIVITY) --out $(POWER_DIR)/idle
+
+power-breakdown-fault:
+	@mkdir -p $(BUILD_DIR)
+	@$(POWER_REPORT) workload --activity tests/cases/power_bad --out $(BUILD_DIR)/power_bad \
+	  > $(BUILD_DIR)/power_bad.txt; status=$$?; cat $(BUILD_DIR)/power_bad.txt; \
+	  [ $$status -eq 1 ] && grep -q "no FIGURE search_end_ns" $(BUILD_DIR)/power_bad.txt \
+	    || { echo "power breakdown ended with $$status on a workload log without the end of the search"; exit 1; }; \
+	  echo "power breakdown fails as expected"
+
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
   antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check \
