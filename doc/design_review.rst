@@ -18,6 +18,9 @@ all. Release 1.2 (run r10) carries the fixes.
 A reading of the interface as an integrator would use it found D25. Release 1.3 fixes it in
 metal alone on release 1.2's base layers.
 
+A reading of release 1.3's power breakdown and of its known limitations, before new base layers,
+found D26 to D29. Release 2.0 (run r12) carries the fixes.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -248,3 +251,43 @@ metal alone on release 1.2's base layers.
      - The bench run ``window_during_solve`` (it fails on release 1.2's RTL), the changed
        cases ``solver_only`` and the reset cases, and the functional gate-level run of both
        ECO netlists.
+   * - D26
+     - The workload draws 29.33 mW in A and 29.74 mW in B at the typical corner, for a block
+       on a battery. Registers take 12.5 mW of it, and most of that is the clock pins of
+       enabled registers whose value seldom changes: the SRAM wrappers' output registers, the
+       register bank, the capture's write data and timestamp, and the detector's sums and
+       peaks. Their clocks run in every cycle, so the tree's leaves toggle behind them too.
+     - high
+     - 22 clock gates (``gnss_clock_gate``), one in each SRAM wrapper, four in the register
+       bank, three in the capture and three in the detector, clock those groups only in the
+       cycles that can load them, and open in reset. Each group keeps its own load condition, so an extra
+       edge changes nothing.
+     - ``make power-breakdown`` before and after, sign-off's ``power`` on the workload (r12),
+       the bench, sign-off's mutants, equivalence of the routed netlists, and the scan shift
+       runs through the gated flops.
+   * - D27
+     - Every SRAM wrapper holds A_REN at the inverse of A_WEN, so REN is high in every idle
+       cycle and during writes. The kit's model then charges 0.32 pJ for each idle clock edge
+       and 47.6 pJ for a write, which is 42.3 pJ with REN low. The FFT's four ping-pong RAMs
+       write in half of their 1.4 million accesses a millisecond.
+     - medium
+     - A_REN is ``enable & ~write``, so it is high only on a read.
+     - The SRAM lines of ``make power-breakdown`` before and after, the bench, and the
+       gate-level functional runs with the kit's SRAM models.
+   * - D28
+     - Synthesis built the core reset's scan multiplexer partly as a term NAND(stage2,
+       ``rst_n``) that no gate of ``scan_mode`` blocks, so sign-off's crossing check sees
+       ``rst_n`` reach the core's registers past the synchronizer in ``func``. Release 1.3
+       listed it as a crossing of its own.
+     - medium
+     - Each reset synchronizer's scan multiplexer is the kit cell ``sg13g2_mux2_1``, placed by
+       the RTL and kept by synthesis, and the crossing entry is gone.
+     - Sign-off's ``crossings`` with the entry removed (r12), equivalence, and the reset
+       report in ``func`` and ``shift``.
+   * - D29
+     - The functional gate-level judge passes over every timing-check violation at a scan data
+       input, on the ground that ``scan_en`` is low. Nothing checks that it was.
+     - low
+     - The bench logs ``scan_en``, and a violation at SCD is passed over only where the port
+       was low from 50 ns before it.
+     - ``make gatesim-judge-fault`` in CI, on a planted violation inside a ``scan_en`` pulse.

@@ -609,6 +609,53 @@ FFT, wipe-off and detector clocks run while ``search_busy`` is set or ``start_se
 high. The solver's clock runs while ``solve_busy``, ``start_solve``, ``window_request`` or
 ``result_request`` is high.
 
+Behind these unit clocks, register groups that hold their value for many cycles have gates of
+their own (release 2.0). Each group keeps its own load condition in the RTL, so a gate that
+opens more often than needed changes no value, only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_read_gate`` in every SRAM wrapper
+     - ``read_data``
+     - ``read_pending``, the cycle after a read
+   * - ``u_regs.u_config_gate``
+     - configuration, PRN lists, write holding register
+     - a register write is served, or ``rst_n`` is low
+   * - ``u_regs.u_counter_gate``
+     - SEARCH_CYCLES, BINS_DONE, SOLVE_CYCLES
+     - a search or solve starts or runs, a bin ends, or ``rst_n`` is low
+   * - ``u_regs.u_window_gate``
+     - TABLE_INDEX, read holding register
+     - a request is served or a window access runs, or ``rst_n`` is low
+   * - ``u_regs.u_ack_gate``
+     - acknowledgement and read data to the AXI slave
+     - a request is served, a window access ends, the slave is not ready, or ``rst_n`` is low
+   * - ``u_capture.u_start_gate``
+     - capture timestamp
+     - a capture starts, or ``rst_n`` is low
+   * - ``u_capture.u_store_gate``
+     - SRAM write data
+     - a word is stored, or ``rst_n`` is low
+   * - ``u_capture.u_data_gate``
+     - word to the wipe-off
+     - a read returns
+   * - ``u_detector.u_sum_data_gate``
+     - sum write data
+     - a sum is written, or ``rst_n`` is low
+   * - ``u_detector.u_sweep_gate``
+     - peak, neighbours, first sum, noise total
+     - the last millisecond's sums are swept
+   * - ``u_detector.u_best_gate``
+     - best bin of the slot
+     - a pass of the last millisecond ends
+
+The gates of registers with a reset also open while the reset is low, so that a reset that is
+already low at power-on, with no falling edge, clears them at a clock edge.
+
 Memories
 --------
 
@@ -638,8 +685,10 @@ Memories
 
 A wrapper takes ``enable``, ``write``, ``address``, ``write_data`` and ``write_mask`` (bit
 mask, 1 writes), and gives ``read_data`` from a register in the wrapper, two cycles after the
-request. Its inputs come straight from registers of the unit. ``A_DLY`` is tied to 1 and the
-BIST inputs to 0.
+request. Its inputs come straight from registers of the unit. ``A_MEN`` is ``enable``,
+``A_WEN`` is ``write`` and ``A_REN`` is ``enable`` and not ``write``, so that the macro reads
+only on a read (release 2.0; before, ``A_REN`` was high in every idle cycle and during writes).
+``A_DLY`` is tied to 1 and the BIST inputs to 0.
 
 RTL freeze
 ----------

@@ -2,6 +2,7 @@
 module gnss_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        fe_clk,
   input  logic        fe_rst_n,
   input  logic        core_active_fe,
@@ -192,20 +193,34 @@ module gnss_capture (
       event_capture_done <= 1'b0;
       event_capture_abort <= 1'b0;
       event_trigger_error <= 1'b0;
-      capture_timestamp <= '0;
       capture_abort_cause <= '0;
     end else begin
       event_capture_done <= last_stored;
       event_capture_abort <= capture_abort;
       event_trigger_error <= trigger_taken && !capture_start;
       if (capture_start) begin
-        capture_timestamp <= timestamp_sample;
-      end
-      if (capture_start) begin
         capture_abort_cause <= 2'd0;
       end else if (capture_abort) begin
         capture_abort_cause <= fe_active ? 2'd2 : 2'd1;
       end
+    end
+  end
+
+  // The timestamp is loaded once a capture, and the gate opens in reset so that the reset acts at an edge too.
+  logic start_clk;
+
+  gnss_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (capture_start | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_timestamp <= '0;
+    end else if (capture_start) begin
+      capture_timestamp <= timestamp_sample;
     end
   end
 
@@ -221,13 +236,11 @@ module gnss_capture (
       ram_enable <= '0;
       ram_write <= 1'b0;
       ram_address <= '0;
-      ram_write_data <= '0;
     end else begin
       ram_write <= store_word;
       if (store_word) begin
         ram_enable <= 4'b0001 << word_address[10:9];
         ram_address <= word_address[8:0];
-        ram_write_data <= fifo_word;
       end else if (capture_read) begin
         ram_enable <= 4'b0001 << capture_word[10:9];
         ram_address <= capture_word[8:0];
@@ -237,9 +250,29 @@ module gnss_capture (
     end
   end
 
+  // Write data changes once in 449 cycles while a capture runs, and the SRAMs sample it, so its gate
+  // also opens in reset, which clears it at an edge.
+  logic store_clk;
+
+  gnss_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_word | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    if (!rst_n) begin
+      ram_write_data <= '0;
+    end else if (store_word) begin
+      ram_write_data <= fifo_word;
+    end
+  end
+
   gnss_sram_512x64 u_capture_ram0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[0]),
     .write      (ram_write),
     .address    (ram_address),
@@ -251,6 +284,7 @@ module gnss_capture (
   gnss_sram_512x64 u_capture_ram1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[1]),
     .write      (ram_write),
     .address    (ram_address),
@@ -262,6 +296,7 @@ module gnss_capture (
   gnss_sram_512x64 u_capture_ram2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[2]),
     .write      (ram_write),
     .address    (ram_address),
@@ -273,6 +308,7 @@ module gnss_capture (
   gnss_sram_512x64 u_capture_ram3 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[3]),
     .write      (ram_write),
     .address    (ram_address),
@@ -300,7 +336,16 @@ module gnss_capture (
   end
 
   // the word stays until the next read returns, and the wipe-off uses it for four cycles
-  always_ff @(posedge clk) begin
+  logic data_clk;
+
+  gnss_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_pending[2]),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (read_pending[2]) begin
       capture_data <= ram_read_data[read_select[2]];
     end

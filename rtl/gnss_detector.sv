@@ -7,6 +7,7 @@ module gnss_detector
   /* verilator lint_off SYNCASYNCNET */
   input  logic                 rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                 test_enable,
 
   input  logic                 detect_start,
   input  logic                 detect_first,
@@ -194,25 +195,42 @@ module gnss_detector
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sum_enable     <= 1'b0;
-      sum_write      <= 1'b0;
-      sum_address    <= '0;
-      sum_write_data <= '0;
+      sum_enable  <= 1'b0;
+      sum_write   <= 1'b0;
+      sum_address <= '0;
     end else begin
       sum_enable <= read_due || write_due;
       sum_write  <= write_due;
       if (write_due) begin
-        sum_address    <= write_offset[9:1];
-        sum_write_data <= {high_sum, low_sum};
+        sum_address <= write_offset[9:1];
       end else if (read_due) begin
         sum_address <= read_offset[9:1];
       end
     end
   end
 
+  // Write data loads every other cycle of a pass, and the SRAM samples it, so the gate also opens in reset.
+  logic sum_data_clk;
+
+  gnss_clock_gate u_sum_data_gate (
+    .clk         (clk),
+    .enable      (write_due | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (sum_data_clk)
+  );
+
+  always_ff @(posedge sum_data_clk) begin
+    if (!rst_n) begin
+      sum_write_data <= '0;
+    end else if (write_due) begin
+      sum_write_data <= {high_sum, low_sum};
+    end
+  end
+
   gnss_sram_512x64 u_sum_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (sum_enable),
     .write      (sum_write),
     .address    (sum_address),
@@ -243,7 +261,16 @@ module gnss_detector
   assign sweep_value = sweep_index[0] ? sum_write_data[63:32] : sum_write_data[31:0];
   assign new_peak = (sweep_index == 10'd0) || (sweep_value > peak);
 
-  always_ff @(posedge clk) begin
+  logic sweep_clk;
+
+  gnss_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_valid),
+    .test_enable (test_enable),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (sweep_valid) begin
       previous_sum <= sweep_value;
 
@@ -288,8 +315,16 @@ module gnss_detector
   logic [31:0] best_noise;
   logic [9:0]  best_index;
   logic [4:0]  best_bin;
+  logic        best_clk;
 
-  always_ff @(posedge clk) begin
+  gnss_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (finish && detect_last),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (finish && detect_last && (detect_bin == 5'd0 || peak > best_peak)) begin
       best_peak  <= peak;
       best_left  <= left;

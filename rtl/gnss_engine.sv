@@ -179,6 +179,7 @@ module gnss_engine
   gnss_regs u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .slave_ready         (slave_ready),
     .bank_ready          (bank_ready),
     .fe_active           (fe_active_core),
@@ -237,6 +238,7 @@ module gnss_engine
   gnss_capture u_capture (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_enable         (scan_en),
     .fe_clk              (fe_clk),
     .fe_rst_n            (fe_core_rst_n),
     .core_active_fe      (core_active_fe),
@@ -360,6 +362,7 @@ module gnss_engine
   gnss_fft u_fft (
     .clk             (search_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .fft_load_buffer (fft_load_buffer),
     .point_valid     (point_valid),
     .point_index     (point_index),
@@ -386,6 +389,7 @@ module gnss_engine
   gnss_detector u_detector (
     .clk              (search_clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .detect_start     (detect_start),
     .detect_first     (detect_first),
     .detect_last      (detect_last),
@@ -419,6 +423,7 @@ module gnss_engine
   gnss_solver u_solver (
     .clk                (solver_clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .start_solve        (start_solve),
     .cfg_sat_mask       (cfg_sat_mask),
     .cfg_candidate_log2 (cfg_candidate_log2),

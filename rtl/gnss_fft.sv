@@ -4,6 +4,7 @@ module gnss_fft
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 fft_load_buffer,
   input  logic                 point_valid,
@@ -243,6 +244,7 @@ module gnss_fft
   gnss_sram_512x32 u_fft_ram0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
@@ -254,6 +256,7 @@ module gnss_fft
   gnss_sram_512x32 u_fft_ram1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),
@@ -265,6 +268,7 @@ module gnss_fft
   gnss_sram_512x32 u_fft_ram2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[2]),
     .write      (ram_write[2]),
     .address    (ram_address[2]),
@@ -276,6 +280,7 @@ module gnss_fft
   gnss_sram_512x32 u_fft_ram3 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (ram_enable[3]),
     .write      (ram_write[3]),
     .address    (ram_address[3]),
@@ -306,6 +311,7 @@ module gnss_fft
   gnss_sram_512x32 u_replica_ram0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (replica_enable[0]),
     .write      (replica_write),
     .address    (replica_address),
@@ -317,6 +323,7 @@ module gnss_fft
   gnss_sram_512x32 u_replica_ram1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (replica_enable[1]),
     .write      (replica_write),
     .address    (replica_address),

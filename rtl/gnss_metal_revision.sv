@@ -6,12 +6,13 @@ module gnss_metal_revision (
   // BIT DRIVERS AND SPARES
   // Every bit has an unconnected tie cell of the other value beside its driver. A metal-only revision
   // flips the bit by moving its wire from the driver to the spare, with no change to the base layers.
-  // Metal revision 1 (release 1.3): bit 0 is driven by its tie-high cell, and the tie-low cell's output is open.
-  sg13g2_tielo u_bit0_drive (.L_LO());
-  sg13g2_tiehi u_bit0_spare (.L_HI(revision[0]));
+  // Metal revision 2 (release 2.0, new base layers): bit 1 is driven by its tie-high cell, and that bit's
+  // tie-low cell is open.
+  sg13g2_tielo u_bit0_drive (.L_LO(revision[0]));
+  sg13g2_tiehi u_bit0_spare (.L_HI());
 
-  sg13g2_tielo u_bit1_drive (.L_LO(revision[1]));
-  sg13g2_tiehi u_bit1_spare (.L_HI());
+  sg13g2_tielo u_bit1_drive (.L_LO());
+  sg13g2_tiehi u_bit1_spare (.L_HI(revision[1]));
 
   sg13g2_tielo u_bit2_drive (.L_LO(revision[2]));
   sg13g2_tiehi u_bit2_spare (.L_HI());

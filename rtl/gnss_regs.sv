@@ -6,6 +6,7 @@ module gnss_regs
   /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic        test_enable,
   input  logic        slave_ready,
   output logic        bank_ready,
   input  logic        fe_active,
@@ -145,11 +146,49 @@ module gnss_regs
   assign written_candidate_log2 = (req_wdata[18:16] == 3'd7) ? 3'd6 : req_wdata[18:16];
   assign written_iterations = (req_wdata[31:24] == 8'd0) ? 8'd1 : req_wdata[31:24];
 
+  // REGISTER CLOCKS
+  // The register groups below are clocked only in the cycles that can load them. Between host accesses and
+  // outside a search or solve the bank then draws almost no clock power. Each group keeps its own load
+  // condition, so an extra edge changes nothing. Every gate opens in reset, so that a reset that is already
+  // low at power-on, with no falling edge, still clears its registers at a clock edge.
+  logic config_clk;
+  logic counter_clk;
+  logic window_clk;
+  logic ack_clk;
+
+  gnss_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_access | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  gnss_clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (start_search | search_busy | event_bin_done | start_solve | solve_busy | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (counter_clk)
+  );
+
+  gnss_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (serve | window_request | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  gnss_clock_gate u_ack_gate (
+    .clk         (clk),
+    .enable      (serve | window_done | ~slave_ready | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (ack_clk)
+  );
+
   // CONFIGURATION
   logic [6:0] irq_enable;
   logic [5:0] table_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_capture_ms <= '0;
       cfg_trigger_enable <= 1'b0;
@@ -209,7 +248,7 @@ module gnss_regs
   end
 
   // PRN LISTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_prn_list <= '0;
     end else begin
@@ -282,7 +321,7 @@ module gnss_regs
   logic [8:0]  bins_done;
   logic [31:0] solve_cycles;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_cycles <= '0;
       bins_done <= '0;
@@ -311,7 +350,7 @@ module gnss_regs
   // SATELLITE TABLE WINDOW
   logic [31:0] read_hold;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_index <= '0;
       read_hold <= '0;
@@ -343,7 +382,6 @@ module gnss_regs
     if (!rst_n) begin
       window_request <= 1'b0;
       window_write <= 1'b0;
-      window_wdata <= '0;
     end else begin
       if (window_start) begin
         window_request <= 1'b1;
@@ -351,7 +389,13 @@ module gnss_regs
       end else if (window_done) begin
         window_request <= 1'b0;
       end
+    end
+  end
 
+  always_ff @(posedge config_clk) begin
+    if (!rst_n) begin
+      window_wdata <= '0;
+    end else begin
       if (write_access & (address == ADDR_TABLE_DATA_LO)) begin
         window_wdata[31:0] <= (window_wdata[31:0] & ~strobe_mask) | (req_wdata & strobe_mask);
       end
@@ -414,7 +458,7 @@ module gnss_regs
   // These registers are sampled on axi_clk, so they are cleared at a clock edge. While the slave is
   // not ready the toggle is held at 0, where the slave's request starts too. A window access that
   // outlives an AXI reset ends without an acknowledgement, because the slave has forgotten it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge ack_clk) begin
     if (!rst_n) begin
       bank_ready <= 1'b0;
       ack_toggle <= 1'b0;

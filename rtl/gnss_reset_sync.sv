@@ -32,7 +32,13 @@ module gnss_reset_sync #(
     end
   endgenerate
 
-  // the pin drives the reset directly during scan test
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  // The pin drives the reset directly during scan test. The multiplexer is a kit cell that synthesis keeps as
+  // it stands, because a rebuilt one let rst_n reach the registers past the synchronizer in functional mode.
+  sg13g2_mux2_1 u_scan_mux (
+    .A0 (stage2),
+    .A1 (rst_n_in),
+    .S  (scan_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -4,6 +4,7 @@ module gnss_solver
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start_solve,
   input  logic [11:0] cfg_sat_mask,
   input  logic [2:0]  cfg_candidate_log2,
@@ -505,6 +506,7 @@ module gnss_solver
   gnss_sram_64x64 u_satellite_ram (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (test_enable),
     .enable     (table_enable),
     .write      (table_write),
     .address    (table_address),

@@ -2,6 +2,7 @@
 module gnss_sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -17,7 +18,7 @@ module gnss_sram_512x64 (
     .A_CLK       (clk),
     .A_MEN       (enable),
     .A_WEN       (write),
-    .A_REN       (~write),
+    .A_REN       (enable & ~write),
     .A_ADDR      (address),
     .A_DIN       (write_data),
     .A_DLY       (1'b1),
@@ -42,7 +43,18 @@ module gnss_sram_512x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The output register is clocked only in the cycle after a read, because it holds its word for many
+  // cycles in every unit and its clock pins drew more power than any other register group.
+  logic read_clk;
+
+  gnss_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (read_pending) begin
       read_data <= macro_data;
     end
