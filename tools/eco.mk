@@ -1,8 +1,8 @@
 # METAL-ONLY RELEASE
 # Release 1.3 is release 1.2's routed layout of each revision with a fix in metal and vias alone. With LAYOUT=eco
-# (the default) the final layout of a revision comes from that base and its patch in eco/, and every check that
-# reads $(STAGE_DIR)/final.* reads the ECO. LAYOUT=flow builds the layout from the RTL by the stages of tools.mk,
-# for a release with new base layers.
+# the final layout of a revision comes from that base and its patch in eco/, and every check that reads
+# $(STAGE_DIR)/final.* reads the ECO. LAYOUT=flow (the default since release 2.0) builds the layout from the RTL
+# by the stages of tools.mk.
 ECO ?= window_slverr
 ECO_PATCH = eco/$(ECO)/layout_$(REVISION).patch
 
@@ -59,10 +59,13 @@ eco-base-fault:
 	  echo "the base check refuses a changed base as expected"
 
 # RTL CHANGE
-# eco/NAME/rtl.patch is the fix as a diff of rtl/ against the base's commit, and must stay that diff.
+# eco/NAME/rtl.patch is the fix as a diff of rtl/ between the base's commit and the release it made, and must stay
+# that diff. Release 1.3 is commit cd4550d.
+ECO_RELEASE_COMMIT ?= cd4550d
 eco-rtl-check:
-	git diff --no-prefix --no-color $(BASE_COMMIT) -- rtl/ > $(BUILD_DIR)/rtl_since_base.patch
-	diff eco/$(ECO)/rtl.patch $(BUILD_DIR)/rtl_since_base.patch && echo "eco/$(ECO)/rtl.patch is the RTL change since $(BASE_COMMIT)"
+	@mkdir -p $(BUILD_DIR)
+	git diff --no-prefix --no-color $(BASE_COMMIT) $(ECO_RELEASE_COMMIT) -- rtl/ > $(BUILD_DIR)/rtl_since_base.patch
+	diff eco/$(ECO)/rtl.patch $(BUILD_DIR)/rtl_since_base.patch && echo "eco/$(ECO)/rtl.patch is the RTL change from $(BASE_COMMIT) to $(ECO_RELEASE_COMMIT)"
 
 # ECO STAGE
 # The router cures antennas with cells of its own unless it is held to metal bridges.

@@ -8,7 +8,8 @@ SIM_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               $(KIT_SRAM)/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
               $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
               $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_tiehi.sv tb/cells/sg13g2_tielo.sv
+              tb/cells/sg13g2_slgcp_1.sv tb/cells/sg13g2_tiehi.sv tb/cells/sg13g2_tielo.sv \
+              tb/cells/sg13g2_mux2_1.sv
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_PLUSARGS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ":") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -117,7 +118,7 @@ xcheck-fault: $(RTL_FILES) $(XCHECK_BENCH)
 # A failed RTL assertion does not stop the bench from printing BENCH PASS, so the control must also exit with 0.
 WINDOW_MUTANT_LIST := tests/mutants/window_slverr.txt
 WINDOW_MUTANT_DIR = $(BUILD_DIR)/window_mutants
-WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=1 +test=solver_only:+metal_revision=1
+WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=2 +test=solver_only:+metal_revision=2
 WINDOW_MUTANT_JOBS := 4
 WINDOW_MUTANT_SIM = $(SIM) --threads 1 --build-threads 1 --top gnss_engine_tb +define+FUNCTIONAL -Itb \
   --timescale 1ns/1ps $(SIM_MODELS) $(patsubst rtl/%,$(WINDOW_MUTANT_DIR)/$$1/rtl/%,$(RTL_FILES)) $(BENCH_FILES)

@@ -52,6 +52,10 @@ set_clock_gating -off
 set_dont_touch [get_cells u_regs.u_metal_revision.u_bit*]
 set_dont_touch [get_nets u_regs.metal_revision*]
 
+# Each reset synchronizer's scan multiplexer is the kit cell that the RTL places, so that no rebuilt term lets the
+# reset pin reach the registers past the synchronizer in functional mode.
+set_dont_touch [get_cells {u_core_reset.u_scan_mux u_axi_reset.u_scan_mux u_fe_reset.u_scan_mux}]
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
