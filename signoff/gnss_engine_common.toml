@@ -66,14 +66,6 @@ from = ["rst_n"]
 to = ["u_core_reset.stage1"]
 reason = "rst_n is sampled by the core's two-flop reset synchronizer, so that the core reset asserts and releases at a clk edge"
 
-# Synthesis built the scan mux of the core reset, scan_mode ? rst_n : u_core_reset.stage2, partly as a term
-# NAND(stage2, rst_n) that no gate of scan_mode blocks, so the check sees rst_n reach the core's registers.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-reason = "with scan_mode at 0 the core's registers depend on rst_n only through u_core_reset, as the RTL says and the equiv and rtl checks prove for this netlist; the NAND(u_core_reset.stage2, rst_n) term is covered by stage2 and is the only way rst_n reaches them, so a change of rst_n neither changes nor glitches what they read"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
