@@ -4,15 +4,14 @@
 BUILD_DIR ?= build
 SIGNOFF_CONFIG := signoff/gnss_engine.toml
 
-# Release 1.3 is a metal-only ECO on release 1.2's layouts (tools/eco.mk). LAYOUT=flow builds new base layers.
-LAYOUT ?= eco
+# Release 2.0 has new base layers, built by the flow from the RTL. LAYOUT=eco makes a metal-only change on the
+# layouts of an earlier release instead (tools/eco.mk), as release 1.3 was made.
+LAYOUT ?= flow
 export LAYOUT
 
-# A new placement of release 1.3's RTL fills 48.5% of the rows, over the 48.3% that predicts the routed target of
-# 50%, since synthesis of the changed register bank gave 201 more cells (2,471 um2) than release 1.2's. The
-# release's layouts are release 1.2's placement with the ECO. The miss stays listed for the placement check, which
-# fails when the list is wrong either way, and a release with new base layers must cure it first.
-FLOORPLAN_KNOWN_MISSES ?= utilization
+# Checks of the placement check that are known to miss, as its --known-miss takes them. The check fails when the
+# list is wrong either way.
+FLOORPLAN_KNOWN_MISSES ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -44,13 +43,13 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/mutants
 
-# The whole sign-off of both revisions from a clean checkout. Each revision's layout is release 1.2's base with the
-# metal-only ECO (tools/eco.mk), and both are signed off side by side when the free memory holds two runs at the
-# peak measured for one (SIGNOFF_PEAK_GIB, the README gives the figures). Each revision then gets the project's
-# own checks that sign-off does not make (scan shift on the routed netlist, gate-level runs with delays, the
-# routed floorplan and utilization check, the clock and reset reports, the strict antenna deck, equivalence of the
-# routed netlist, the flow's slack beside sign-off's, the spares) and its hand-off views with their check. Last,
-# the pins of the two revisions are compared.
+# The whole sign-off of both revisions from a clean checkout. Both layouts are built by the flow, B from A's, and
+# both are signed off side by side when the free memory holds two runs at the peak measured for one
+# (SIGNOFF_PEAK_GIB, the README gives the figures). Each revision then gets the project's own checks that sign-off
+# does not make (scan shift on the routed netlist, gate-level runs with delays, the routed floorplan and
+# utilization check, the clock and reset reports, the strict antenna deck, equivalence of the routed netlist, the
+# flow's slack beside sign-off's, the spares, the power breakdown) and its hand-off views with their check. Last,
+# the pins of the two revisions are compared with each other and with release 1.3's.
 SIGNOFF_PEAK_GIB ?= 16
 SIGNOFF_JOBS ?= 5
 
@@ -60,8 +59,8 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j$$($(PYTHON) scripts/peak_memory.py --fit $(SIGNOFF_PEAK_GIB)) signoff-revision-A signoff-revision-B \
 	  SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)"
-	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault gatesim-fault metal-eco-fault eco-base-fault \
-	  eco-rtl-check
+	$(MAKE) xcheck antenna-strict-fault pin-compare pin-compare-fault pin-compare-release gatesim-fault metal-eco-fault \
+	  eco-base-fault eco-rtl-check
 	@cat $(BUILD_DIR)/signoff_A.memory $(BUILD_DIR)/signoff_B.memory
 
 # The sub-make's own -j is dropped, so that the runs of one revision follow each other.
@@ -74,7 +73,8 @@ signoff-revision-%:
 signoff-revision: feed-points-check signoff-$(REVISION)
 	$(MAKE) scan-sim SCAN_NETLIST=$(STAGE_DIR)/final.v
 	$(MAKE) gatesim
-	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation spare-report eco-routes
+	$(MAKE) check-routed clock-report reset-report views-check antenna-strict correlation spare-report
+	$(MAKE) power-breakdown power-idle
 	$(MAKE) eqcheck EQ_DB=$(STAGE_DIR)/final.odb
 
 # NETS THE ECO CHANGED
@@ -188,6 +188,29 @@ pin-compare-fault:
 	    || { echo "pin comparison ended with $$status on two moved pins"; exit 1; }; \
 	  echo "pin comparison fails as expected"
 
+# PINS AGAINST THE LAST RELEASE
+# Each revision must be a drop-in for release 1.3 of the same revision: the same outline and every pin in the same
+# place. runs/release_1_3_pins_A.def and _B.def hold release 1.3's outline and pins, written by
+# scripts/def_pins.py from r11's routed DEFs, whose hashes they give. The planted case is revision A with the
+# east pin irq and the north pin clk moved.
+.PHONY: pin-compare-release pin-compare-release-fault
+pin-compare-release:
+	@for revision in A B; do \
+	  echo "revision $$revision against release 1.3:"; \
+	  $(PYTHON) scripts/pin_compare.py runs/release_1_3_pins_$$revision.def $(BUILD_DIR)/$(DESIGN)/$$revision/final.def \
+	    --strip 0 || exit 1; \
+	done
+
+pin-compare-release-fault:
+	@mkdir -p $(BUILD_DIR)/pin_compare_bad
+	$(PYTHON) tests/cases/pin_compare_bad/move_pins.py runs/release_1_3_pins_A.def $(BUILD_DIR)/pin_compare_bad/moved_a.def
+	@$(PYTHON) scripts/pin_compare.py runs/release_1_3_pins_A.def $(BUILD_DIR)/pin_compare_bad/moved_a.def --strip 0 \
+	  > $(BUILD_DIR)/pin_compare_bad/release.txt; status=$$?; cat $(BUILD_DIR)/pin_compare_bad/release.txt; \
+	  [ $$status -eq 1 ] && grep -q "irq moved on the east edge" $(BUILD_DIR)/pin_compare_bad/release.txt \
+	    && grep -q "clk is not its north pin" $(BUILD_DIR)/pin_compare_bad/release.txt \
+	    || { echo "release pin comparison ended with $$status on two moved pins"; exit 1; }; \
+	  echo "release pin comparison fails as expected"
+
 # LAYOUT PICTURES
 image: $(STAGE_DIR)/6_place.def $(STAGE_DIR)/final.def
 	DEF_FILE=$(STAGE_DIR)/6_place.def IMAGE_FILE=doc/images/gnss_engine_A_placed.png QT_QPA_PLATFORM=offscreen \
@@ -249,4 +272,4 @@ power-breakdown-fault:
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
   antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check \
-  window-mutants
+  window-mutants gatesim-judge-fault pin-compare-release-fault power-breakdown-fault

@@ -86,10 +86,11 @@ def compare(base, other, strip, what):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Compares two revisions' pins: kept edges identical, north pins the same but moved down by the strip.")
-    parser.add_argument("base", help="DEF of revision A")
-    parser.add_argument("other", help="DEF of revision B")
-    parser.add_argument("--lef", nargs=2, metavar=("BASE", "OTHER"), help="abstracts of revisions A and B")
+        description="Compares two layouts' pins and outlines: kept edges identical, north pins the same but moved down "
+                    "by the strip. With --strip 0 the two must be identical, as a revision against its earlier release.")
+    parser.add_argument("base", help="DEF of revision A, or of the earlier release")
+    parser.add_argument("other", help="DEF of revision B, or of the new layout")
+    parser.add_argument("--lef", nargs=2, metavar=("BASE", "OTHER"), help="abstracts of the two")
     parser.add_argument("--strip", type=float, default=STRIP, help="how far the north edge moves down, in um")
     arguments = parser.parse_args()
     try:
@@ -98,6 +99,10 @@ def main():
         faults = compare(base, other, arguments.strip, "DEF")
         if abs((box[3] - other_box[3]) - arguments.strip) > TOLERANCE:
             faults.append(f"DEF: the north edge moved by {box[3] - other_box[3]:.3f} um, not {arguments.strip:.2f} um")
+        if not same([("die",) + box[:3]], [("die",) + other_box[:3]]) or not notch or not other_notch \
+                or not same([("notch",) + notch], [("notch",) + other_notch]):
+            faults.append(f"DEF: the outline is not the same but for the north edge: box {box} and notch {notch} "
+                          f"against {other_box} and {other_notch}")
         if arguments.lef:
             faults += compare(pins_of_lef(arguments.lef[0], box, notch),
                               pins_of_lef(arguments.lef[1], other_box, other_notch), arguments.strip, "LEF")
@@ -117,7 +122,8 @@ def main():
     sources = "DEF and LEF" if arguments.lef else "DEF"
     print(f"PINS PASS ({sources}): {kept} pins on the east, south and notch edges identical "
           f"({', '.join(f'{edge} {count}' for edge, count in sorted(counts.items()) if edge != 'north')}), "
-          f"{counts.get('north', 0)} north pins in the same order, x, layer and shape, {arguments.strip:.2f} um lower")
+          f"{counts.get('north', 0)} north pins in the same order, x, layer and shape, {arguments.strip:.2f} um lower, "
+          f"outline the same but for the north edge")
     return 0
 
 
