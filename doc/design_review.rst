@@ -19,7 +19,7 @@ A reading of the interface as an integrator would use it found D25. Release 1.3 
 metal alone on release 1.2's base layers.
 
 A reading of release 1.3's power breakdown and of its known limitations, before new base layers,
-found D26 to D29. Release 2.0 (run r12) carries the fixes.
+found D26 to D35. Release 2.0 (run r12) carries the fixes, but for part of D35.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +291,57 @@ found D26 to D29. Release 2.0 (run r12) carries the fixes.
      - The bench logs ``scan_en``, and a violation at SCD is passed over only where the port
        was low from 50 ns before it.
      - ``make gatesim-judge-fault`` in CI, on a planted violation inside a ``scan_en`` pulse.
+   * - D30
+     - The solver's multiplier sits on the north edge in release 1.2's placement, far from the
+       satellite table whose operands it takes, and revision B's worst setup path runs
+       through it (+0.127 ns). Finding D11 wanted it at the middle of the table's pin edge.
+     - medium
+     - The multiplier is fenced in the solver channel at the table's pin edge during global
+       placement, and the channel's west mouth, through which some 530 nets leave, is held
+       to 20% density. The north band gives the channel 25.5 um (110 to 84.5 um; revision B still
+       moves no macro and keeps seven rows over ``u_capture_ram3``), since at 153 um the
+       channel's global routes ran one to three edges over the derated capacity. The east
+       and south pins keep release 1.3's places.
+     - Sign-off's setup at the slow corner with both Liberty revisions (r12), the worst paths
+       in the run record, and the floorplan check's ``north band`` item in CI.
+   * - D31
+     - Revision B's global routing left 137 edges over the derated capacity at the east end of
+       ``u_capture_ram2``'s pin channel, and the route stage accepted up to 256 in B and 32
+       in A.
+     - medium
+     - The route stage stops on any edge over the derated capacity in both revisions. Via
+       stacks keep 85 um from macro sides and off the channels between macros, the Metal5
+       straps are cut back over those channels, and global placement aims its routability
+       at 85% of the capacity, since the tree and repair add routes later.
+     - The route stage of both revisions (r12).
+   * - D32
+     - A via-stack keep-out beside ``u_capture_ram2`` cut a rail off its TopMetal1 strap, so
+       the rail was fed from one end for 107 um, and a clock buffer at the open end doubled
+       the static drop.
+     - low
+     - Every rail keeps the stack of its net nearest each of its ends, outside the keep-outs.
+     - Sign-off's ``ir`` on both revisions, with the worst instance in the run record (r12).
+   * - D33
+     - The spares reached every register within 160 um, where the statement of work asks for
+       about 150 um, and the metal fix of release 1.3 used up spares near the register bank.
+     - low
+     - Spare modules are placed to a 130 um cover, and the spare report holds every register
+       within 150 um of a spare of each kind, flop banks included.
+     - ``make spare-report`` on both revisions (r12), and its planted cases in CI.
+   * - D34
+     - The placed utilization bound of the placement check (48.3%) predicted release 1.2's
+       routed 50%, and release 1.3's RTL placed over it, which stood as a known miss.
+     - low
+     - The bound is derived again from release 2.0's growth from placement to routing.
+     - The placement check in CI, with no known miss.
+   * - D35
+     - The router's repair warns that switching neighbours could move a trunk net of revision
+       B's core reset tree by 0.67 of the supply, ahead of the registers' reset pins.
+     - medium
+     - In revision B each tree root goes back beside its synchronizer's scan mux and each trunk
+       repeater of the upper leg halfway between its driver and its loads. The AXI tree's root
+       net warned at 0.67 before the first; release 2.0's revision A shows no warning. B still
+       warns on two trunk nets of the held lower leg at 0.63 to 0.65, and an extra repeater on
+       every trunk net over 300 um left nine gcell edges over the derated capacity, so it was
+       not kept.
+     - The router's logs of both revisions, searched by the run record (r12); open in B.

@@ -735,14 +735,25 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
 - One column in the north-east holds ``u_sum_ram`` (R0, pins down to the detector above the
   FFT cluster), ``u_satellite_ram`` (MX, back to back with it, pins up to the solver) and
   ``u_capture_ram3`` (R0, pins down into the solver's channel).
+- The solver's multiplier, with the table's read registers and every cell whose loads lead only
+  to them, is fenced during global placement into a box centred on ``u_satellite_ram``'s pin
+  edge, the full height of the solver channel, at 70% density (finding D11, release 2.0). No
+  operand wire from the table is then longer than half the macro's width. The rest of the
+  solver follows it to the channel's west mouth. Every net between the two, and those of the
+  table's and ``u_capture_ram3``'s pins, about 530 in all, leave the channel by that mouth, so
+  the 80 um west of the column and the channel up to the fence are held to 20% density during
+  global placement. Fencing the whole solver pushed the detector out of its place, and it
+  missed setup by 2 ns.
 - The west arm holds ``u_capture_ram0`` (MX) and ``u_capture_ram1`` (R0) facing each other
   across the capture channel, with ``u_capture_ram2`` (MX) back to back with
   ``u_capture_ram1`` and facing the north band.
 - A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
-  apart.
+  apart. In each FFT row the gap between the first two macros is 15 um and the row ends 5 um
+  from the leg's east edge (release 2.0), because the gaps are the butterfly channel's only way
+  to the detector but for the leg's west channel.
 - Revision B gives up the top 15 rows (56.7 um, about 9.4% of the rows), which brings the
-  routed cells from about 50% to about 55%. A north band of at least 110 um holds no macro, so
-  that revision B moves none. Over ``u_capture_ram2``, whose pins face the north edge, the
+  routed cells from about 50% to about 55%. A north band of at least 84.5 um (110 um up to
+  release 1.3) holds no macro, so that revision B moves none. Over ``u_capture_ram2``, whose pins face the north edge, the
   band is 136.7 um deep, so that its pins still face 80 um of rows in revision B.
 - The west arm is 801.36 um high above the notch. Its three macros (574.02 um), the capture
   channel and that band leave 10.64 um, so there the pinless edges stand about 5 um apart,
@@ -752,16 +763,23 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
 
 Pins are placed by edge: the AXI port and the clock and reset pins on the north edge, the
 trigger, timestamp and interrupt on the east edge below the revision B strip, the sample
-port on the top edge of the notch, and the scan port on the south edge.
+port on the top edge of the notch, and the scan port on the south edge. Every pin keeps the
+place that it had in release 1.3, so each release is a drop-in for the last. The scan row
+therefore starts 25.92 um east of the notch, where it stood centred in the leg's west channel,
+rather than following the FFT macros.
 
 The grid has Metal1 rails, Metal5 straps (2 um wide, every eight rows over the core and every
 four rows over the macros, joining their Metal4 supply pins) and TopMetal1 straps (4 um wide,
 75.6 um apart), which are the block's supply pins. TopMetal2 is left to the chip. Nothing is
 drawn in the notch. A rail joins a TopMetal1 strap by a via stack through Metal2 to Metal5,
 which takes a fifth of the horizontal and over half of the vertical routing capacity of its
-gcell column. No stack stands within 45 um either side of a macro's vertical sides, where
-routes turn round macro corners and leave the channels between macros. The rails there meet
-the straps farther along their rows (r07).
+gcell column. No stack stands within 85 um either side of a macro's vertical sides, where
+routes turn round macro corners, nor over a channel between two macros of one column and its
+mouths, where the channel's nets leave (release 2.0). Every rail still keeps the stack on the
+strap of its net nearest each of its ends, so that it is fed from both ends. In release 1.3 a
+keep-out left a rail beside ``u_capture_ram2`` fed from one end for 107 um, and a clock buffer
+at the open end doubled the static drop. The Metal5 straps join only TopMetal1 straps, so they
+are cut back over those channels and their mouths, which gives their routes Metal5 too.
 
 Revision B
 ~~~~~~~~~~
@@ -772,16 +790,18 @@ revision as a parameter, and keeps A's netlist but for buffers and cell sizes.
 - The north edge moves down by the strip, 15 rows or 56.70 um, to a die of 2,368.80 x
   1,425.06 um. The notch and every macro stay where they are, and the rows are cut round the
   macros again. Over ``u_capture_ram2`` 80.82 um of rows remain, and over ``u_capture_ram3``
-  53.3 um.
+  27.9 um (seven rows).
 - Every pin is placed by revision A's rules, so that only the north pins move, down with the
   edge, with their order, x positions, layer and shape.
 - The grid is built again on the smaller core. Its straps end at the new edge.
-- The lower leg, below the notch's top edge, keeps revision A's placement. The upper leg's
-  cells, the strip's among them, are spread into its shorter rows by a global placement that
-  starts from revision A's places, at a target density of 0.65 (A's headroom over the least
-  feasible density, 0.55). The clock trees' cells stay where A put them, but for those in the
-  strip. The routability mode is left off in B, because its cell inflation pushed the capture
-  logic away from its RAMs and left 36 gcell edges over capacity at the edge gaps.
+- The lower leg, below the notch's top edge, keeps revision A's placement, and so does the
+  detector's channel above it (release 2.0), whose nets to the butterfly cross the FFT's north
+  row through its gaps. The upper leg's other cells, the strip's among them, are spread into its
+  shorter rows by a global placement that starts from revision A's places, at a target density
+  of 0.65 (A's headroom over the least feasible density, 0.55), with A's routability aim. The
+  clock trees' cells stay where A put them, but for those in the strip.
+- The reset trees' buffers of the upper leg go to the centre of their loads, the roots beside
+  their synchronizer's scan mux, and the trunk repeaters halfway between driver and loads.
 - The trees are kept. A leaf cell more than 60 um from its registers moves to them, and
   registers that moved more than 60 um away from the rest of their leaf get a twin of the
   leaf cell beside them. The twin hangs from a tree net of the leaf's depth, phase and clock

@@ -36,20 +36,22 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Register clock pins below a net, through the buffers and inverters of the tree. Clock gates are not followed.
-proc sinks_below {net} {
+# Register clock pins below a net, through the buffers, inverters and clock gates of the tree, but for the
+# gates in skip.
+proc sinks_below {net {skip {}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]] || ([string match *lgcp* [$master getName]]
+        && [[$iterm getMTerm] getName] eq "CLK" && [lsearch -exact $skip $inst] < 0)} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
-          lappend found {*}[sinks_below [$output getNet]]
+          lappend found {*}[sinks_below [$output getNet] $skip]
         }
       }
-    } elseif {![string match *lgcp* $master] && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
+    } elseif {![string match *lgcp* [$master getName]] && ![$master isBlock] && [[$iterm getMTerm] getName] in {CLK GATE_N}} {
       lappend found [pin_name $iterm]
     }
   }

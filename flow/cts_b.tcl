@@ -173,9 +173,7 @@ foreach net $clock_nets {
   foreach iterm [$net getITerms] {
     set gate [$iterm getInst]
     if {![$iterm isInputSignal] || ![string match *lgcp* [[$gate getMaster] getName]]} continue
-    set gate_net [[$gate findITerm GCLK] getNet]
-    lappend registers {*}[sinks_below $gate_net]
-    if {[llength [lsearch -all -glob [load_pins $gate_net] sram_clock*]]} {
+    if {[llength [lsearch -all -glob [load_pins [[$gate findITerm GCLK] getNet]] sram_clock*]]} {
       lappend sram_gates $gate
     }
   }

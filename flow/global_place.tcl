@@ -36,9 +36,15 @@ foreach inst [$block getInsts] {
 set channel_blockage [create_blockage -region [list $corner_x $bottom $channel_east $corner_y] \
   -max_density $leg_channel_density]
 
+source flow/solver_region.tcl
+
 # GLOBAL PLACEMENT
-global_placement -density $place_density -routability_driven -timing_driven
+# Placement's own repair is left out while the fence stands, since it would set its buffers outside it.
+global_placement -density $place_density -routability_driven -routability_target_rc_metric $routability_target \
+  -timing_driven -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $channel_blockage
+odb::dbBlockage_destroy $mouth_blockage
+odb::dbRegion_destroy $multiplier_region
 write_db [stage_file 6 global]
 
 # SCAN CHAINS

@@ -87,12 +87,16 @@ set inset 0.36
 place_row $north $vertical_pin_layer [expr {($width - $span) / 2}] [expr {$height - $inset}] $north_pin_pitch 0
 
 # EAST EDGE
-# Trigger, timestamp and interrupt face the solver's channel, well under the revision B strip.
+# Trigger, timestamp and interrupt face the solver's channel, well under the revision B strip. The row starts
+# where release 1.3 has it, centred on the channel as it then stood, since every release keeps its pins.
 lassign [macro_box u_satellite_ram] - - - channel_bottom
 lassign [macro_box u_capture_ram3] - channel_top
 set east [ports_of $east_ports]
-set span [expr {([llength $east] - 1) * $east_pin_pitch}]
-place_row $east $horizontal_pin_layer [expr {$width - $inset}] [expr {($channel_bottom + $channel_top - $span) / 2}] 0 $east_pin_pitch
+set east_top [expr {$channel_bottom + $east_pin_start + ([llength $east] - 1) * $east_pin_pitch}]
+if {$east_top > $channel_top} {
+  error "the east pins run past the solver channel's top at $channel_top um"
+}
+place_row $east $horizontal_pin_layer [expr {$width - $inset}] [expr {$channel_bottom + $east_pin_start}] 0 $east_pin_pitch
 
 # NOTCH
 # The sample port sits on the notch's top edge, between u_capture_ram0 and the inner corner, next to the FIFO.
@@ -103,12 +107,14 @@ place_row $notch $vertical_pin_layer [expr {($capture_right + $notch_x - $span) 
   [expr {$notch_y + $inset}] $notch_pin_pitch 0
 
 # SOUTH EDGE
-# Scan ports in the lower leg's west channel, between the notch and u_fft_ram2.
-lassign [macro_box u_fft_ram2] fft_left
+# Scan ports in the lower leg's west channel, between the notch and u_fft_ram2. The row starts where release 1.3
+# has it, centred in the channel, so that a change of the FFT rows cannot move a pin that every release keeps.
 set south [ports_of $south_ports]
-set span [expr {([llength $south] - 1) * $south_pin_pitch}]
-place_row $south $vertical_pin_layer [expr {($notch_x + $fft_left - $span) / 2}] $inset \
-  $south_pin_pitch 0
+place_row $south $vertical_pin_layer [expr {$notch_x + $south_pin_start}] $inset $south_pin_pitch 0
+lassign [macro_box u_fft_ram2] fft_left
+if {$notch_x + $south_pin_start + ([llength $south] - 1) * $south_pin_pitch > $fft_left} {
+  error "the scan pins run past u_fft_ram2's west edge at $fft_left um"
+}
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -1,22 +1,22 @@
 # REVISION B
 # The netlist is revision A's, with its scan chains, tree and repair buffers. The strip takes 56.70 um off the
 # upper leg, whose cells are spread again by a global placement that starts from revision A's places. The lower
-# leg, below the notch's top edge, is held where revision A put it. With the whole block free, the placer spread
-# every cell again at the new density, so the lower leg's cells also moved, by 21 um on average, and the FFT
-# butterfly there lost 0.9 ns. Without the routability mode, whose cell inflation pushed the capture logic away
-# from its RAMs, the moved cells keep their neighbours. The clock trees stay where revision A built them, but
-# for their cells in the strip. The spares of the upper leg are moved down with its rows, in proportion to their
-# height over the leg's foot, and held there. Held where revision A put them, they took room under the north edge
-# that the logic needed, and global routing ran 104 to 130 edges over capacity. Left free, they drifted up to
-# 415 um from the registers that they serve.
+# leg is held where revision A put it, and so is the detector's channel above it, up to u_sum_ram's keep-out.
+# With the whole block free, the placer spread every cell again at the new density, so the lower leg's cells also
+# moved, by 21 um on average, and the FFT butterfly there lost 0.9 ns. With the detector's channel spread again,
+# the nets between it and the butterfly, which run through the gaps of the FFT's north row, ran one or two tracks
+# over the derated capacity in those gaps, where revision A's places routed. The spread aims its routability as
+# revision A's placement does. The clock trees stay where revision A built them, but for their cells in the
+# strip. The spares of the upper leg are moved down with its rows, in proportion to their height over the leg's
+# foot, and held there. Held where revision A put them, they took room under the north edge that the logic
+# needed, and global routing ran 104 to 130 edges over capacity. Left free, they drifted up to 415 um from the
+# registers that they serve.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_top [[$block getCoreArea] yMax]
-set die_box [$block getDieArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x > [$die_box xMin] && $x < [$die_box xMax] && $y > [$die_box yMin] && $y < [$die_box yMax]} {
-    set leg_top [expr {$y + round($core_margin_y * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_detector.u_sum_ram.* [$inst getName]]} {
+    set leg_top [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu)}]
   }
 }
 
@@ -52,10 +52,15 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-puts "[llength $held] cells held in place, $free cells free above the lower leg at [expr {double($leg_top) / $dbu}] um"
+puts "[llength $held] cells held in place, $free cells free above the lower leg and the detector channel at [expr {double($leg_top) / $dbu}] um"
 
 # SPREAD
-global_placement -incremental -density $place_density_b
+# The multiplier keeps its fence at the middle of u_satellite_ram's pin edge, which the strip leaves as it is.
+source flow/solver_region.tcl
+global_placement -incremental -density $place_density_b -routability_driven -routability_target_rc_metric $routability_target
+odb::dbBlockage_destroy $mouth_blockage
+odb::dbGroup_destroy $multiplier_group
+odb::dbRegion_destroy $multiplier_region
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -71,9 +76,19 @@ foreach inst [$block getInsts] {
     dict lappend levels $level $inst
   }
 }
+# A root buffer goes back beside its driver, the synchronizer's scan mux, as revision A's tree has it. At the
+# centre of its loads the AXI tree's root stood far from its mux, and the router's repair warned that switching
+# neighbours could move the mux's output by 0.67 of the supply.
 set recentred 0
 foreach level [lsort -integer [dict keys $levels]] {
   foreach inst [dict get $levels $level] {
+    set driver [[[$inst findITerm A] getNet] getITerms]
+    set driver [lmap iterm $driver {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $driver] == 1 && [string match *_scan_mux [[lindex $driver 0] getName]]} {
+      $inst setLocation {*}[[lindex $driver 0] getLocation]
+      incr recentred
+      continue
+    }
     set x 0.0
     set y 0.0
     set count 0
@@ -91,4 +106,37 @@ foreach level [lsort -integer [dict keys $levels]] {
   }
 }
 puts "$recentred reset tree buffers of the upper leg set at the centre of their loads"
+
+# A trunk repeater of the upper leg goes halfway between its driver and its loads, which have moved. Left where
+# the spread put it, one repeater's net ran to a re-centred tree buffer far off, and the router's repair warned
+# that switching neighbours could move it by 0.70 of the supply.
+set repeaters 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(core|axi|fe)_reset_trunk_} [$inst getName]] || [[$inst getBBox] yMin] < $leg_top} continue
+  set driver {}
+  set loads {}
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $loads]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $loads]}]
+  }
+  set box [$driver getBBox]
+  $inst setLocation [expr {round((([$box xMin] + [$box xMax]) / 2.0 + $x) / 2)}] \
+    [expr {round((([$box yMin] + [$box yMax]) / 2.0 + $y) / 2)}]
+  incr repeaters
+}
+puts "$repeaters reset trunk repeaters of the upper leg set halfway between driver and loads"
 

@@ -192,6 +192,37 @@ proc build_reset_tree {synchronizer} {
     }
   }
   set name [string map {u_ {} . _} $synchronizer]
+
+  # SCAN MUX
+  # The gates of the scan mux are set beside the cell that drives the root. Placed apart, an AND2 of the core
+  # reset's mux drove a 220 um wire to the next gate, and the router's repair warned that switching neighbours
+  # could move that net by 0.71 of the supply.
+  set mux_cells {}
+  set inputs [list [list [$driver getInst] 0]]
+  while {[llength $inputs]} {
+    lassign [lindex $inputs 0] inst depth
+    set inputs [lrange $inputs 1 end]
+    if {$depth >= 3} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set cell NULL
+      foreach pin [[$iterm getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set cell [$pin getInst]
+        }
+      }
+      if {$cell eq "NULL"} continue
+      set master [[$cell getMaster] getName]
+      set fanout [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+      if {[[$cell getMaster] isSequential] || [regexp {^sg13g2_buf_} $master] || $fanout > 3 || $cell in $mux_cells} continue
+      lappend mux_cells $cell
+      lappend inputs [list $cell [expr {$depth + 1}]]
+    }
+  }
+  foreach cell $mux_cells {
+    $cell setLocation {*}[[$driver getInst] getLocation]
+  }
+
   lassign [loads_through_buffers $net] loads buffers
   if {[llength $buffers]} {
     remove_buffers {*}$buffers
@@ -250,7 +281,7 @@ proc build_reset_tree {synchronizer} {
   # smallest buffer, and the router's repair then warned that switching neighbours could move this net.
   set port_buffer NULL
   foreach iterm [$source_net getITerms] {
-    if {[string match input* [[$iterm getInst] getName]]} {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
       set port_buffer [$iterm getInst]
       set source_net [[$port_buffer findITerm X] getNet]
     }

@@ -34,10 +34,8 @@ if {!$notch_obstructions} {
 puts "$notch_obstructions notch obstructions need no spacing"
 
 # GLOBAL ROUTE
-# The router goes on where its derated capacity alone is exceeded, so the stage stops itself on the congestion
-# report. A crowded floorplan then shows here and not in detailed routing. A few edges up to three tracks over
-# the derated capacity, where the router still sees free tracks, are left to detailed routing, which routed
-# such edges beside u_capture_ram3's corners without a violation.
+# The router goes on where only its derated capacity is exceeded, so the stage stops itself on any edge in the
+# congestion report. A crowded floorplan then shows here and not in detailed routing.
 proc stop_on_overflow {report} {
   if {![file exists $report]} {
     return
@@ -45,24 +43,20 @@ proc stop_on_overflow {report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set tracks [expr {$::revision eq "B" ? $::overflow_tracks_b : $::overflow_tracks}]
-  set edges 0
-  foreach {- capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text] {
-    incr edges
-    if {$usage - $capacity > $tracks} {
-      error "global routing leaves an edge with $usage tracks on a derated capacity of $capacity, see $report"
-    }
+  set edges [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+  if {[llength $edges]} {
+    error "global routing leaves [expr {[llength $edges] / 3}] edges over the derated capacity, see $report"
   }
-  set limit [expr {$::revision eq "B" ? $::overflow_edges_b : $::overflow_edges}]
-  if {$edges > $limit} {
-    error "global routing leaves $edges edges over capacity, see $report"
-  }
-  puts "global routing leaves $edges edges at most $tracks tracks over the derated capacity"
+  puts "global routing leaves no edge over the derated capacity"
 }
 
+# The router's rounds against overflow are fixed at 100. By default it ends them once two rounds gain next to
+# nothing, which left one to three edges over the derated capacity in the solver channel while it was 153 um
+# high. The fixed rounds alone did not clear them, and the layouts of release 2.0 were routed with them.
 set congestion [stage_file 8 congestion rpt]
+set route_rounds 100
 file delete -force $congestion
-global_route -congestion_report_file $congestion -verbose
+global_route -congestion_report_file $congestion -congestion_iterations $route_rounds -verbose
 stop_on_overflow $congestion
 estimate_parasitics -global_routing
 set report [stage_file 8 global_timing txt]

@@ -64,7 +64,13 @@ set abut_gap 10.0                         ;# between macro edges without pins
 set edge_gap 10.0                         ;# pinless macro edge to core edge
 set arm_gap 5.0                           ;# pinless edges in the west arm, the keep-out alone
 
-set north_band 110.0                      ;# least depth under the north edge kept free of macros
+# Under the north edge no macro stands, so that revision B gives up its strip (15 rows, 56.70 um) with no macro
+# move. The band was 110 um. With the solver's multiplier fenced at u_satellite_ram's pin edge (release 2.0),
+# the solver channel under u_capture_ram3 held 153 um of rows, and global routing ran one to three gcell edges
+# over the derated capacity there in most placements, so the band gives 25.5 um to the channel, where the
+# macro's place on the row grid stays under the band. Revision B keeps seven rows over u_capture_ram3, whose
+# pins face down.
+set north_band 84.5
 set strip_rows 15                         ;# rows that revision B gives up along the north edge
 set butterfly_channel 250.0               ;# between the two rows of the FFT cluster
 
@@ -80,6 +86,8 @@ set vertical_pin_layer Metal4             ;# north and south edges and the notch
 set north_pin_pitch 4.8
 set east_pin_pitch 2.52
 set south_pin_pitch 4.8
+set south_pin_start 25.92                  ;# from the notch's east edge to the first scan pin
+set east_pin_start 39.64                   ;# from u_satellite_ram's top edge to the first east pin
 set notch_pin_pitch 4.8
 
 # POWER GRID
@@ -90,7 +98,8 @@ set m5_strap_offset [expr {4.5 * $row_height}]
 set sram_strap_pitch 15.12                ;# four rows, over the macros only
 set tm1_strap_width 4.0
 set tm1_strap_pitch 75.6
-set stack_keepout 40.0                    ;# no rail via stacks this far either side of a macro side, past its halo
+set stack_keepout 80.0                    ;# no rail via stacks this far either side of a macro side, past its halo
+set column_channel 200.0                  ;# a gap between macros up to this high is a channel, with no stacks over it
 
 # PLACEMENT
 set signal_layers Metal2-Metal5
@@ -98,6 +107,12 @@ set clock_layers Metal4-Metal5
 set place_density 0.60
 set place_density_b 0.65                  ;# the same headroom over revision B's least feasible density, 0.55
 set leg_channel_density 30                ;# percent, in the FFT leg's west channel during global placement
+set fence_density 0.70                    ;# sizes the multiplier fence in the solver channel
+set mouth_density 20                      ;# percent, in the solver channel's west mouth during global placement
+# The tree, the full setup repair after it and the hold buffers add routes that placement cannot see. A global
+# route of a placed design left 14 gcell edges over the derated capacity and the route stage's 173, so placement
+# aims its routability below the routes' full capacity.
+set routability_target 0.85
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh*
   sg13g2_fill* sg13g2_decap* sg13g2_antennanp sg13g2_sdfbbp_1}
 
@@ -108,15 +123,15 @@ set reset_ports {u_core_reset rst_n u_axi_reset axi_aresetn u_fe_reset fe_rst_n}
 set reset_segment 400.0                    ;# longest wire from a trunk buffer to a load, repeaters past that
 
 # SPARE CELLS
-# Spare modules within spare_reach of every logic register, which takes the statement of work's "about 150 um"
-# as 160 um, placed to spare_cover so that legalization and revision B's moved upper leg stay in reach, and a new
-# register's worth of flops in each unit's region. At a cover of 120 um the 77 modules and 23 banks took 19,200
-# um2, and revision B's rows came out 55.9% full.
+# Spare modules within spare_reach of every logic register, placed to spare_cover so that legalization and
+# revision B's moved upper leg stay in reach, and a new register's worth of flops in each unit's region. At a
+# cover of 140 um the farthest register lay 156 um from a spare flop. At a cover of 120 um the 77 modules and
+# 23 banks took 19,200 um2, and revision B's rows came out 55.9% full.
 set spare_gates {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1
   sg13g2_mux2_1 sg13g2_buf_2}
 set spare_flop sg13g2_sdfrbpq_1
-set spare_reach 160.0
-set spare_cover 140.0
+set spare_reach 150.0
+set spare_cover 130.0
 set spare_step 50.0                       ;# grid of candidate places
 set spare_clearance 10.0                  ;# from macro keep-outs and core edges
 set spare_row_width 30.0                  ;# a module's cells are set in rows this wide
@@ -163,13 +178,6 @@ set hold_margin 0.04
 # At 0.35 on Metal2 and 0.3 on Metal3 single tracks were left over where the detector crosses the FFT cluster's
 # north row and in the solver channel, while detailed routing still found room there.
 set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.1 Metal5 0.1}
-set overflow_edges 32                     ;# edges over the derated capacity left to detailed routing
-set overflow_tracks 3                     ;# and the most tracks over on any one of them
-# Revision B's upper leg holds the same logic in 56.70 um less height, and with the spares of release 1.2 its
-# global routes left 40 to 195 edges over the derated capacity, by at most 4 tracks, in a dozen placements
-# (runs/r10_release_1_2.rst). Detailed routing finished those it was given with no violation.
-set overflow_edges_b 256
-set overflow_tracks_b 4
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set tie_span 120.0                         ;# most width plus height of the register pins that share a tie cell

@@ -17,7 +17,6 @@ estimate_parasitics -placement
 set root [tree_root clk]
 set root_location [location_of [driver_of $root]]
 set tree_loads [load_pins $root]
-set registers [sinks_below [[$block findBTerm clk] getNet]]
 
 # SRAM TAPS
 # A clock gate that feeds SRAMs takes its clock from the root. Its SRAMs hang on the gate's own output through
@@ -49,6 +48,12 @@ dict for {net_name pins} $macro_pins {
     delay_before [list [pin_name $pin]] $macro_tap_buffer [location_of $pin] sram_clock
   }
 }
+
+# The registers behind the root, behind every clock gate of the RTL but those that feed SRAMs, which hang from
+# the root on their own branches now.
+set sram_gates [lmap entry $gated {lindex $entry 0}]
+set registers [sinks_below [[$block findBTerm clk] getNet] $sram_gates]
+set tree_loads [lmap pin $tree_loads {expr {$pin in [lmap gate $sram_gates {pin_name [$gate findITerm CLK]}] ? [continue] : $pin}}]
 
 proc tap_of {pin reference} {
   return [expr {$reference - [latency [pin_name $pin]]}]

@@ -13,18 +13,21 @@ SHARE_TOLERANCE = 0.01
 UTILIZATION_ROUTED = 50.0
 # From placement to the routed design the cells grew by 4.5% in the trial box 2,420 um wide and by 4.1% in the
 # frozen one: 2.1 to 2.8% with the clock tree and its repair, 1.6 to 1.9% with routing repair and hold buffers.
-# From r09 on the reset trees are built in placement, and the cells grew by 4.3% (47.89% to 49.95%). From r10
-# the spares and the shared tie cells are placed there too, and the cells grew by 3.6% (48.22% to 49.93%), so a
-# placed design over 48.3% would land over 50%.
-UTILIZATION_PLACED = 48.3
+# From r09 on the reset trees are built in placement, and from r10 the spares and the shared tie cells too (3.6%,
+# 48.22% to 49.93%). Release 2.0's flow leaves placement's own repair out while the multiplier is fenced, and with
+# the RTL clock gates the cells grew by 4.2% (47.98% to 50.01%), so a placed design over 48.0% would land over 50%.
+UTILIZATION_PLACED = 48.0
 PIN_CHANNEL = 80.0
 ROW_HEIGHT = 3.78
-NORTH_BAND = 110.0
+# No macro under the north edge, so that revision B moves none: its strip and seven rows (release 2.0; 110 um
+# before, when the solver channel under u_capture_ram3 was too low for the fenced multiplier).
+NORTH_BAND = 84.5
 # Revision B gives up the top 15 rows, and a macro whose pins face the north edge must still face 80 um of
 # rows there.
 STRIP_ROWS = 15
 UTILIZATION_ROUTED_B = 55.0
-UTILIZATION_ROUNDING = 0.5
+# The routed design lies within one point of its target, as release 2.0 asks (half a point up to release 1.3).
+UTILIZATION_ROUNDING = 1.0
 # Revision B's outline is revision A's less the strip, so its shares are those of A's box and its bands are A's
 # less the strip. Set from --revision.
 STRIP = 0.0
@@ -284,7 +287,6 @@ def check_utilization(report, design, cells, sites, stage):
     row_area = sum(count * sites[site][0] * sites[site][1] for site, _, _, count in design["rows"])
     cell_area = sum(cells[c["master"]]["width"] * cells[c["master"]]["height"] for c in design["components"].values()
                     if not cells[c["master"]]["block"] and not FILL.match(c["master"]))
-    # The routed design must meet its target to the percent the specification states it in.
     routed = UTILIZATION_ROUTED_B if STRIP else UTILIZATION_ROUTED
     utilization = 100 * cell_area / row_area if row_area else float("inf")
     if stage == "routed":

@@ -107,4 +107,45 @@ foreach pin [lsort [lmap pin [get_pins -hierarchical */A_CLK] {get_full_name $pi
   say [format "%-36s %9.3f %9.3f %9.3f %9.3f  %s" [regsub {/A_CLK$} $pin {}] $slow $tap $fast \
     [expr {$means(fast) - $fast}] [expr {$tap >= $macro_tap_least && $tap <= $macro_tap_most ? "within" : "OUTSIDE"}]]
 }
+# CLOCK GATES
+# Each gate's registers against the mean of all clk registers, so that a gated branch that the tree left early
+# or late shows before hold repair pays for it.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend found {*}[gated_registers [$pin getNet]]
+        }
+      }
+    } elseif {![[$inst getMaster] isBlock] && ![string match *lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found "[$inst getName]/CLK"
+    }
+  }
+  return $found
+}
+
+say ""
+say [format "%-40s %9s %9s %9s %9s %9s" gate registers mean_ns min_ns max_ns offset_ns]
+set gates 0
+set worst 0.0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+  set values [lmap pin $pins {set value [latency [get_pins $pin] slow]; expr {$value eq "" ? [continue] : $value}}]
+  if {![llength $values]} {
+    say [format "%-40s %9d  no register behind the gate" [$inst getName] 0]
+    continue
+  }
+  lassign [spread $values] mean least most
+  set offset [expr {$mean - $means(slow)}]
+  set worst [expr {max($worst, abs($offset))}]
+  incr gates
+  say [format "%-40s %9d %9.3f %9.3f %9.3f %+9.3f" [$inst getName] [llength $values] $mean $least $most $offset]
+}
+say [format "clock gates: %d with registers, largest offset of a gated branch's mean %.3f ns at the slow corner" $gates $worst]
 close $output
