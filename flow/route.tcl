@@ -36,16 +36,20 @@ puts "$notch_obstructions notch obstructions need no spacing"
 # GLOBAL ROUTE
 # The router goes on where only its derated capacity is exceeded, so the stage stops itself on any edge in the
 # congestion report. A crowded floorplan then shows here and not in detailed routing.
-proc stop_on_overflow {report} {
+proc overflow_edges {report} {
   if {![file exists $report]} {
-    return
+    return 0
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set edges [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
-  if {[llength $edges]} {
-    error "global routing leaves [expr {[llength $edges] / 3}] edges over the derated capacity, see $report"
+  return [expr {[llength [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]] / 3}]
+}
+
+proc stop_on_overflow {report} {
+  set edges [overflow_edges $report]
+  if {$edges} {
+    error "global routing leaves $edges edges over the derated capacity, see $report"
   }
   puts "global routing leaves no edge over the derated capacity"
 }
@@ -72,6 +76,15 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+
+# Where the incremental route, which routes again only the nets that the repair changed, leaves an edge over the
+# derated capacity, the whole design is routed again. It did so by one track at the solver channel's west mouth
+# where a full route of the same design had room.
+if {[overflow_edges $congestion]} {
+  puts "the incremental route leaves [overflow_edges $congestion] edges over the derated capacity, so every net is routed again"
+  file delete -force $congestion
+  global_route -congestion_report_file $congestion -congestion_iterations $route_rounds -verbose
+}
 stop_on_overflow $congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3 >> $report
