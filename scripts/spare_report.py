@@ -645,6 +645,8 @@ def main():
     parser.add_argument("--tile", type=float, default=200.0, help="tile of the room map in um")
     parser.add_argument("--lef", action="append", help="LEF files; the kit's cells and SRAMs by default")
     parser.add_argument("-o", "--output", help="report file, also printed")
+    parser.add_argument("--known-miss", action="append", default=[], metavar="CHECK",
+                        help="a listed miss: its failure is reported and does not fail the run, and its pass does")
     arguments = parser.parse_args()
 
     report = Report()
@@ -718,8 +720,15 @@ def main():
     check_region_flops(report, design, cells, spares, taken, regions, bin_of, bits)
     report_room(report, room, design["outline"], arguments.tile, regions, bin_of, bin_box)
 
-    if report.failed:
-        report.add(f"SPARE REPORT FAIL: {', '.join(report.failed)}")
+    # A listed miss that passes has been cured, and the list must lose it.
+    unexpected = [name for name in report.failed if name not in arguments.known_miss]
+    cured = [name for name in arguments.known_miss if name not in report.failed]
+    if unexpected:
+        report.add(f"SPARE REPORT FAIL: {', '.join(unexpected)}")
+    elif cured:
+        report.add(f"SPARE REPORT FAIL: listed as a known miss, but passed or never checked: {', '.join(cured)}")
+    elif report.failed:
+        report.add(f"SPARE REPORT PASS but for the listed misses: {', '.join(report.failed)}")
     else:
         report.add("SPARE REPORT PASS")
     text = "\n".join(report.lines) + "\n"
@@ -732,7 +741,7 @@ def main():
             print(f"SPARE REPORT CANNOT RUN: cannot write {arguments.output}: {error}")
             return 2
     print(text, end="")
-    return 1 if report.failed else 0
+    return 1 if unexpected or cured else 0
 
 
 if __name__ == "__main__":
