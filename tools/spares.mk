@@ -7,7 +7,7 @@
 # named like A_eco) is reported as one whose spares may be wired into the logic. Base layers, where no spare is
 # used, fail on the same faults either way.
 SPARE_THREADS ?= 3
-SPARE_FLAGS ?=
+SPARE_FLAGS ?= $(addprefix --known-miss ,$(SPARE_KNOWN_MISSES))
 SPARE_ECO = $(if $(filter eco,$(LAYOUT))$(filter %_eco,$(REVISION)),--eco)
 
 .PHONY: spare-report spare-report-fault
