@@ -33,11 +33,12 @@ RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 # CONTENT STAMPS
 # A stage's .inputs file holds the hashes of what it reads and is rewritten only when they change, so a stage
 # is redone on a change of content, not of dates.
+# The stamp is written under a name of its own first, since the two revisions' sign-off runs check revision A's
+# stamps at the same time.
 define hash_inputs
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*/| |'; echo "$(2)"; } > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*/| |'; echo "$(2)"; } > $$new; \
+	  cmp -s $$new $@ || mv $$new $@; rm -f $$new
 endef
 
 .PHONY: FORCE synth floorplan place check-flow eqcheck early check-floorplan check-floorplan-fault check-flow-fault \
