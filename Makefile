@@ -70,6 +70,22 @@ signoff:
 	  eco-base-fault eco-rtl-check
 	@cat $(BUILD_DIR)/signoff_A.memory $(BUILD_DIR)/signoff_B.memory
 
+# RELEASE BARS
+# signoff run --release on both revisions' layouts as make signoff left them, side by side, each into a folder of
+# its own, so that the record run's parasitics stay for the gate-level runs and the power breakdown. A release run
+# compares the figures with runs/signoff.csv, which make signoff SIGNOFF_FLAGS=--record writes first.
+.PHONY: release-signoff
+release-signoff:
+	$(MAKE) -j2 release-signoff-A release-signoff-B
+
+release-signoff-%:
+	@[ "$(BUILD_DIR)" = build ] || { echo "sign-off reads build/, not $(BUILD_DIR)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/signoff_release
+	$(PYTHON) scripts/peak_memory.py --record $(BUILD_DIR)/signoff_release/$*.memory -- \
+	  $(SIGNOFF) run signoff/$(DESIGN)$(if $(filter B,$*),_b).toml --release -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff_release/$* > $(BUILD_DIR)/signoff_release/$*.log 2>&1; \
+	  status=$$?; grep -h "^SIGNOFF\|FAIL\|ERROR" $(BUILD_DIR)/signoff_release/$*.log | grep -v "^ " | tail -20; exit $$status
+
 # The sub-make's own -j is dropped, so that the runs of one revision follow each other.
 signoff-revision-%:
 	$(PYTHON) scripts/peak_memory.py --record $(BUILD_DIR)/signoff_$*.memory -- \
