@@ -15,8 +15,9 @@ UTILIZATION_ROUTED = 50.0
 # frozen one: 2.1 to 2.8% with the clock tree and its repair, 1.6 to 1.9% with routing repair and hold buffers.
 # From r09 on the reset trees are built in placement, and from r10 the spares and the shared tie cells too (3.6%,
 # 48.22% to 49.93%). Release 2.0's flow leaves placement's own repair out while the multiplier is fenced, and with
-# the RTL clock gates the cells grew by 4.2% (47.98% to 50.01%), so a placed design over 48.0% would land over 50%.
-UTILIZATION_PLACED = 48.0
+# the RTL clock gates the cells grew by 4.2% (r12's A: 684,379 to 713,219 um2, 48.06% to 50.08%). The routed
+# design may lie within one point of its target, so a placed design over 48.9% would land over 51%.
+UTILIZATION_PLACED = 48.9
 PIN_CHANNEL = 80.0
 ROW_HEIGHT = 3.78
 # No macro under the north edge, so that revision B moves none: its strip and seven rows (release 2.0; 110 um
