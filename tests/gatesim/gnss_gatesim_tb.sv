@@ -45,6 +45,7 @@ module gnss_gatesim_tb;
   localparam real   FE_PERIOD_NS       = 61.035;
   localparam real   FE_DRIVE_NS        = 5.0;
   localparam real   RESET_HOLD_NS      = 400.0;
+  localparam real   CLOCK_START_NS     = 20.0;
   localparam int    AXI_WAIT_LIMIT     = 2000;
   localparam int    CAPTURE_LIMIT      = 40000;
   localparam int    SEARCH_LIMIT       = 40000;
@@ -157,6 +158,10 @@ module gnss_gatesim_tb;
   // Port timing is budgeted from the mean clock arrival at the registers, about 2.2 ns behind the pin at the
   // slow corner and 0.9 ns at the fast one. Inputs therefore change 3.0 ns after the pin's edge, which is
   // past the slow corner's registers and inside every input budget at the fast corner.
+  // The clocks start CLOCK_START_NS into the run, with every reset low, so that the netlist has settled from its
+  // time-zero state before the first edge. In revision B of release 2.0 (run r12) some D inputs were still
+  // settling from time zero at 6.4 ns, past the first edge at their registers (6.7 ns), and broke setup checks
+  // there during the power-on reset. After the start every check of the run is judged, those in reset too.
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text)) begin
@@ -167,6 +172,7 @@ module gnss_gatesim_tb;
     end
     clk = 1'b0;
     axi_clk = 1'b0;
+    #(CLOCK_START_NS);
     forever begin
       #(clk_period_ns / 2.0);
       clk = 1'b1;
@@ -179,7 +185,7 @@ module gnss_gatesim_tb;
 
   initial begin
     fe_clk = 1'b0;
-    #(3.3);
+    #(CLOCK_START_NS + 3.3);
     forever begin
       #(FE_PERIOD_NS / 2.0);
       fe_clk = !fe_clk;
