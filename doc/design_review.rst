@@ -19,7 +19,7 @@ A reading of the interface as an integrator would use it found D25. Release 1.3 
 metal alone on release 1.2's base layers.
 
 A reading of release 1.3's power breakdown and of its known limitations, before new base layers,
-found D26 to D35. Release 2.0 (run r12) carries the fixes, but for part of D35.
+found D26 to D35. Release 2.0 (run r12) carries the fixes, but for parts of D33 and D35.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +326,11 @@ found D26 to D35. Release 2.0 (run r12) carries the fixes, but for part of D35.
        about 150 um, and the metal fix of release 1.3 used up spares near the register bank.
      - low
      - Spare modules are placed to a 130 um cover, and the spare report holds every register
-       within 150 um of a spare of each kind, flop banks included.
-     - ``make spare-report`` on both revisions (r12), and its planted cases in CI.
+       within 150 um of a spare of each kind, flop banks included. Over ``u_capture_ram3`` the
+       84.5 um north band leaves no place of the candidate grid, so solver registers placed
+       there stay out of reach, and the reach stands as a listed miss of the report.
+     - ``make spare-report`` on both revisions (r12), and its planted cases in CI; open over
+       ``u_capture_ram3``.
    * - D34
      - The placed utilization bound of the placement check (48.3%) predicted release 1.2's
        routed 50%, and release 1.3's RTL placed over it, which stood as a known miss.

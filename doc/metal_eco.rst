@@ -53,9 +53,11 @@ not, because the clock tree builder refuses a dont_touch register. Their clock p
 they stay off the scan chains.
 
 The REVISION register at 0x02C (interface specification, Registers) reads an 8-bit METAL_REVISION field. Each
-bit is driven by its own tie cell, ``u_regs.u_metal_revision.u_bitN_drive``, and a tie cell of
-the other value, ``u_bitN_spare``, stands beside it with its output open. Synthesis and the
-layout stages keep all sixteen cells.
+bit is driven by one of two tie cells of opposite value, ``u_regs.u_metal_revision.u_bitN_drive``
+and ``u_bitN_spare``, which stand side by side, and the other cell's output is open. Release
+2.0's base layers drive bit 1 from ``u_bit1_spare`` (tie-high) and the other bits from their
+``_drive`` cells (tie-low), so the field reads 2. Synthesis and the layout stages keep all
+sixteen cells.
 
 Patch files
 -----------
@@ -93,8 +95,8 @@ although the DEF still placed it. The same layout with the output on a net of it
 Stage
 -----
 
-A release made in metal alone builds with ``LAYOUT=eco``, the default in release 1.3. Release
-1.2's layouts are first built from its commit (df4582b) in ``build/release_1.2`` by that
+A release made in metal alone builds with ``LAYOUT=eco``, as release 1.3 did; since release
+2.0 the default is ``LAYOUT=flow``. For release 1.3, release 1.2's layouts are first built from its commit (df4582b) in ``build/release_1.2`` by that
 commit's own make and scripts. The DEF and GDS of each revision are then compared with those of
 run r10 by the hashes in ``runs/release_1_2_base.sha256`` (``scripts/layout_hash.py``, which
 zeroes the dates in the GDS headers), and a mismatch stops the build. ``make eco-base-fault``

@@ -162,3 +162,237 @@ What the breakdown shows:
   clock pins of registers that load once a capture, once a word or once a host access.
 - The four FFT RAMs take 7.3 mW. Every wrapper holds A_REN high whenever it does not write, so
   each idle clock edge and each write is charged as a read as well.
+
+Release 2.0
+-----------
+
+Run on release 2.0's routed layouts and sign-off parasitics (run r12, commit 117572f), with
+``METAL_REVISION=2``, against release 1.3 above. The whole-run totals come within 0.05% of
+sign-off's ``power_mw`` in both revisions. Each change of the release names the line that it
+attacks: the register clock pins and the per-phase draw of ``u_capture`` and ``u_regs`` (the
+22 register clock gates, finding D26), and the FFT RAMs (reads only on a read, finding D27).
+
+.. list-table:: Whole workload, by class (mW), release 1.3 and release 2.0
+   :header-rows: 1
+
+   * - Class
+     - A 1.3
+     - A 2.0
+     - B 1.3
+     - B 2.0
+   * - Clock tree buffers and inverters (1,028 in A 2.0, 1,152 in B 2.0)
+     - 5.805
+     - 3.823
+     - 6.216
+     - 4.332
+   * - Clock gates (2 in 1.3, 24 in 2.0)
+     - 0.008
+     - 0.047
+     - 0.008
+     - 0.047
+   * - Register clock pins (5,268 registers)
+     - 10.487
+     - 5.156
+     - 10.490
+     - 5.157
+   * - Clock network
+     - 16.300
+     - 9.026 (46.6%)
+     - 16.714
+     - 9.536 (47.9%)
+   * - Registers without their clock pins
+     - 2.053
+     - 2.009
+     - 2.039
+     - 2.009
+   * - Combinational logic
+     - 2.592
+     - 2.712
+     - 2.599
+     - 2.745
+   * - ``u_fft_ram0`` to ``u_fft_ram3``, each
+     - 1.819
+     - 1.336
+     - 1.819
+     - 1.336
+   * - ``u_sum_ram``
+     - 0.276
+     - 0.022
+     - 0.276
+     - 0.022
+   * - ``u_replica_ram0`` and ``u_replica_ram1``, each
+     - 0.228
+     - 0.103
+     - 0.228
+     - 0.103
+   * - ``u_capture_ram0``, then ``u_capture_ram1`` to ``3`` each
+     - 0.172, 0.042
+     - 0.005, 0.002
+     - 0.172, 0.042
+     - 0.005, 0.002
+   * - ``u_satellite_ram``
+     - 0.001
+     - 0.000
+     - 0.001
+     - 0.000
+   * - SRAMs
+     - 8.309
+     - 5.580 (28.8%)
+     - 8.309
+     - 5.580 (28.0%)
+   * - Leakage, decap cells
+     - 0.012, 0.040
+     - 0.012, 0.041
+     - 0.012, 0.032
+     - 0.012, 0.032
+   * - Total (sign-off's ``power_mw``)
+     - 29.306 (29.334)
+     - 19.380 (19.389)
+     - 29.705 (29.738)
+     - 19.915 (19.924)
+
+.. list-table:: Whole workload, by unit (mW, clock part in brackets), release 1.3 and release 2.0
+   :header-rows: 1
+
+   * - Unit
+     - A 1.3
+     - A 2.0
+     - B 1.3
+     - B 2.0
+   * - ``u_fft``
+     - 15.650 (3.571)
+     - 13.100 (3.133)
+     - 15.696 (3.630)
+     - 13.166 (3.192)
+   * - ``u_capture``
+     - 4.418 (4.046)
+     - 1.453 (1.363)
+     - 4.608 (4.232)
+     - 1.629 (1.517)
+   * - ``u_detector``
+     - 3.220 (2.833)
+     - 0.836 (0.700)
+     - 3.271 (2.884)
+     - 0.908 (0.772)
+   * - ``u_regs``
+     - 2.403 (2.384)
+     - 0.433 (0.413)
+     - 2.471 (2.452)
+     - 0.480 (0.460)
+   * - ``u_wipeoff``
+     - 0.982
+     - 0.994
+     - 1.038
+     - 1.051
+   * - ``u_axi_slave``
+     - 0.519
+     - 0.499
+     - 0.532
+     - 0.501
+   * - ``u_sequencer``
+     - 0.343
+     - 0.392
+     - 0.353
+     - 0.487
+   * - ``u_solver``
+     - 0.184
+     - 0.182
+     - 0.187
+     - 0.183
+   * - Reset and crossing synchronizers (five units)
+     - not listed above
+     - 0.028
+     - not listed above
+     - 0.028
+   * - Clock tree shared by units
+     - 1.517
+     - 1.421
+     - 1.488
+     - 1.447
+
+.. list-table:: By phase (mW, nJ), release 1.3 and release 2.0; the windows are the same
+   :header-rows: 1
+
+   * - Phase
+     - A 1.3
+     - A 2.0
+     - B 1.3
+     - B 2.0
+   * - Setup
+     - 12.438, 41.9
+     - 7.032, 23.7
+     - 12.763, 43.0
+     - 7.471, 25.2
+   * - Capture
+     - 8.768, 4,411
+     - 3.264, 1,642
+     - 9.014, 4,535
+     - 3.604, 1,813
+   * - Search
+     - 40.940, 55,918
+     - 30.952, 42,276
+     - 41.395, 56,539
+     - 31.561, 43,108
+   * - Solve
+     - 20.381, 578
+     - 14.854, 421
+     - 20.839, 591
+     - 15.257, 433
+   * - Whole run
+     - 29.306, 55,701
+     - 19.380, 36,835
+     - 29.705, 56,460
+     - 19.915, 37,852
+
+The four windows add up to 20.4% (A) and 19.9% (B) more energy than the whole run, against
+9.4% in release 1.3: the SRAMs' access power, undercounted over the whole run (see above), is
+now a larger share of it. Taken window by window, A's SRAMs come to 9.62 mW against 11.1 mW in
+release 1.3 (13.38 mW in the search window), and 5.58 against 8.31 mW over the whole run.
+
+What the two changes did, in A:
+
+- Register clock pins fell from 10.5 to 5.2 mW and the tree from 5.8 to 3.8 mW, since the
+  tree below each new gate stops with it. ``u_capture`` and ``u_regs`` fell from 6.8 mW to
+  1.9 mW; ``u_detector`` from 3.2 to 0.8 mW.
+- The FFT RAMs fell from 1.82 to 1.34 mW each, the sum RAM from 0.28 to 0.02 mW and the
+  replica RAMs from 0.23 to 0.10 mW: idle edges and writes are no longer charged as reads.
+- Registers' data and the combinational logic barely moved (2.05 and 2.59 mW before, 2.01 and
+  2.71 mW after); the combinational rise of 0.12 mW holds the gates' enable logic and a
+  different netlist after synthesis and repair, which were not told apart.
+
+Idle
+----
+
+Idle, the project's own run above, draws 3.233 mW in A and 3.571 mW in B, against 8.737 and
+8.980 mW in release 1.3 (r12 against r11, both ``make power-idle``). 97% of it is still the
+clock network: 1.59 mW (A) in the tree buffers up to the gates and to the ungated registers,
+1.54 mW in register clock pins. In idle the clock still reaches 684 of 5,268 register clock
+pins (1,478 in release 1.3), the clock pins of the four capture RAMs, and 13 of the 24 clock
+gates. Each group that still toggles, with its reason (``build/power/<revision>/idle/``,
+table "Toggling clock loads by register"):
+
+- ``u_capture.u_fifo.memory``, 256 registers on ``fe_clk`` (0.18 mW), and the FIFO's Gray
+  pointers: they load only on a push, but the release adds no clock gate in the front-end
+  domain; a gate there is a candidate for a later release.
+- ``u_capture.timestamp_sample`` (32), ``trigger_sample`` and ``trigger_previous``: the engine
+  waits for a trigger between jobs, and the interface stamps a trigger with the timestamp of
+  the edge that saw it, so they take every edge (0.16 mW).
+- The capture's control and packing registers on the free clocks (``word_address``,
+  ``idle_cycles``, ``ram_address``, ``packed_samples``, ``read_select``, ``ram_enable`` and
+  their like, 129 registers): they change only during a capture or a read of it, and were not
+  gated.
+- ``u_sequencer``, all 69 registers (0.42 mW), among them ``frequency`` (32, 0.16 mW): they load
+  only during a search and were not gated in this release.
+- ``u_axi_slave``, all 151 registers on ``axi_clk`` (0.55 mW), among them three 32-bit data
+  registers: the slave answers a host access in any cycle; its data registers load only on a
+  transfer and were not gated.
+- ``u_regs``: ``irq``, ``irq_status`` (7), ``search_command``, ``solve_command``,
+  ``window_request`` and ``window_write``, which can change in any cycle; the other 378 are
+  behind the register bank's four gates.
+- Every synchronizer's two stages (resets and crossings, 26 registers): they pass a signal in
+  any cycle.
+- The four capture RAMs' clock pins: they stand on the SRAM tree with no gate ahead, and draw
+  next to nothing with their chip enable low (0.003 mW for all twelve SRAMs).
+- The clock pins of the 13 gates that take a free clock: the search and solve gates, the
+  capture's three and its RAMs' four read gates, and the register bank's four.
+- ``scan_lockup_0_0``, the lockup latch at the head of chain 0, on the free clock.

@@ -211,6 +211,50 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 0 (deck), 0 (router)
      - 711,118
      - 49.9%
+   * - r11 A, release 1.3, metal-only ECO on r10's base, sign-off
+     - 26339b4
+     - GDS, whole sign-off and ``--release``: SIGNOFF PASS
+     - 45,100 placed, 0 changed
+     - +0.849
+     - 0
+     - +0.049
+     - 15 nets routed again
+     - 0 (deck), 0 (router)
+     - 711,118
+     - 49.9%
+   * - r11 B, release 1.3, metal-only ECO on r10's base, sign-off
+     - 26339b4
+     - GDS, whole sign-off and ``--release``: SIGNOFF PASS
+     - 45,575 placed, 0 changed
+     - +0.127
+     - 0
+     - +0.068
+     - 16 nets routed again (137 edges in the base)
+     - 0 (deck), 0 (router)
+     - 715,374
+     - 55.4%
+   * - r12 A, release 2.0, new base layers from the RTL, sign-off
+     - 117572f
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 44,981 placed
+     - +0.426
+     - 0
+     - +0.089
+     - 0 edges
+     - 0 (deck), 0 (router)
+     - 713,444
+     - 50.1%
+   * - r12 B, release 2.0, new base layers from the RTL, sign-off
+     - 117572f
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 45,381 placed
+     - +0.397
+     - 0
+     - +0.059
+     - 0 edges
+     - 0 (deck), 0 (router)
+     - 718,651
+     - 55.7%
 
 Records of the runs that decided something:
 
@@ -222,3 +266,5 @@ Records of the runs that decided something:
 - r07_r08_closure.rst
 - r09_release_1_1.rst
 - r10_release_1_2.rst
+- r11_release_1_3.rst
+- r12_release_2_0.rst
