@@ -44,12 +44,14 @@ Layout (doc/plan.rst, Floorplan and Revision B; run record r12):
 - Every rail is fed from both ends; no stack keep-out cuts a rail off its strap (finding D32).
 - Spares cover every register within 150 um but where the 84.5 um band over ``u_capture_ram3``
   leaves no place (finding D33, listed).
-- The placement bound is derived again (48.0% placed), and no known miss is left in the
-  placement check (finding D34).
+- The placement bound is derived again (48.9% of the rows placed; A places at 48.1%), and no
+  known miss is left in the placement check (finding D34).
 - Revision B's reset roots stand beside their scan muxes and its trunk repeaters between driver
   and loads (finding D35). Two trunk nets of B still warn.
 - The gate-level judge checks ``scan_en`` at each scan data input violation it passes over
   (finding D29), and the gate-level runs cover the typical corner too.
+- The gate-level functional bench starts its clocks 20 ns into the run, with every reset low,
+  so that the first edge does not meet D inputs still settling from time zero (r12).
 
 Before and after
 ----------------
@@ -131,6 +133,9 @@ Known limitations
   enable stuck at 1, the solver gate's ``result_request`` term stuck at 1, and ``u_fft.forward``
   never reset (tb/README.rst gives the argument). The 22 new gate enables gave no survivor in
   that draw. Other draws were not run for this release.
+- The placement check's placed bound holds revision A. B's placement starts from A's routed
+  cells and places at 55.4% against the bound scaled for B (53.79%), so ``make check-floorplan
+  REVISION=B`` fails and no target runs it; B is held at the routed stage (55.7%).
 - The detector's saturating add cannot be reached from the ports (doc/plan.rst, Detector).
 - The functional gate-level judge passes over timing-check violations at synchronizer first
   stages by name.
