@@ -14,7 +14,11 @@ B's own checks ran by their make targets in the order of the Makefile's ``signof
 recipe, then the closing checks of ``make signoff``, all passing, and ``make release-signoff`` ran
 ``signoff run --release`` on both revisions on the same layouts: SIGNOFF PASS, 30 checks for A and
 31 for B, record included (sign-off does not take ``--record`` and ``--release`` together). A
-second clean clone of 7c38577 rebuilt both layouts with the same DEF, byte for byte. The flow gave
+second clean clone of 7c38577 rebuilt both layouts with the same DEF, byte for byte, and ``make
+signoff SIGNOFF_FLAGS=--record`` ran there to its end with no hand in it, in 150 minutes after
+the layouts (A's part 146 minutes at a peak of 13.3 GiB, B's 129 at 16.8 GiB, beside a
+CI run for its first 16 minutes): SIGNOFF PASS for both, every own check and closing check
+passing, and ``runs/signoff.csv`` written with the same figures. The flow gave
 the same DEF for revision A at 8 and 10 threads.
 
 Power
