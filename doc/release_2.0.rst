@@ -11,10 +11,10 @@ kit's cell Liberty, revision 0.1.4: SIGNOFF PASS for both. The project's own gat
 run of revision B then failed at its first clock edge, on D inputs still settling from time zero;
 the bench now starts its clocks after that (commit 0b05c34). The rest of the project's own checks
 and the closing checks of ``make signoff`` ran in the same clone, on the same layouts, by their
-make targets, and ``make release-signoff`` passed on both revisions. In a second clean clone, of commit
-7c38577, ``make signoff SIGNOFF_FLAGS=--record`` then ran to its end with no hand in it, on
-layouts byte-identical to the first clone's and with the same record. Release 2.0 is the commit
-that holds this note, the run record and ``runs/signoff.csv``.
+make targets, and ``make release-signoff`` passed on both revisions. In a second clean clone, of
+commit 7c38577, ``make signoff SIGNOFF_FLAGS=--record`` then ran to its end with no hand in it, on
+layouts byte-identical to the first clone's and with the same record. Release 2.0 is commit
+5a97516, which holds this note, the run record and ``runs/signoff.csv``.
 
 What changed from 1.3
 ---------------------
