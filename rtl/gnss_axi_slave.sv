@@ -82,6 +82,7 @@ module gnss_axi_slave (
   logic        read_waiting;
   logic        read_owed;  // a read waited while a write was offered, so it goes next
   logic        choose_write;
+  logic        slave_open;  // the slave's side of the link to the register bank is up
   logic        link_up;
   logic        request_free;
   logic        handshake;
@@ -93,7 +94,7 @@ module gnss_axi_slave (
   assign write_waiting = port_awvalid & port_wvalid;
   assign read_waiting = port_arvalid;
   assign choose_write = write_waiting & ~(read_owed & read_waiting);
-  assign link_up = bank_ready & slave_ready;
+  assign link_up = bank_ready & slave_open;
   assign request_free = link_up & (ack_toggle == req_toggle);
   assign handshake = write_selected ? write_waiting : read_waiting;
   assign launch = (state == TAKE) & handshake & link_up;
@@ -201,17 +202,22 @@ module gnss_axi_slave (
 
   // REQUEST TO THE CORE
   // The core samples these registers, so the AXI reset clears them at a clock edge. While the bank
-  // is not ready the toggle is held at 0, where the bank's acknowledgement starts too.
+  // is not ready the toggle is held at 0, where the bank's acknowledgement starts too. slave_open is
+  // cleared one axi_clk edge after the AXI reset takes effect, so the bank sees it qualified with that
+  // reset, itself a register on axi_clk: the bank stops serving at the edge at which the slave enters
+  // reset, and starts as before at release.
+  assign slave_ready = slave_open & axi_rst_n;
+
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      slave_ready <= 1'b0;
+      slave_open <= 1'b0;
       req_toggle <= 1'b0;
       req_write <= 1'b0;
       request_address <= '0;
       req_wdata <= '0;
       req_wstrb <= '0;
     end else begin
-      slave_ready <= bank_ready;
+      slave_open <= bank_ready;
       if (launch) begin
         req_toggle <= ~req_toggle;
         req_write <= write_selected;

@@ -79,6 +79,19 @@ module gnss_capture (
 
   assign push = packing && sample_valid && sample_count == 4'd15;
 
+  // The copy of packing that returns to clk falls one fe_clk edge after packing. A word can be pushed
+  // at the edge at which packing falls, and its write pointer then crosses a whole fe_clk period
+  // ahead of the fall, so the clk side has taken the word from the FIFO before it opens the next capture.
+  logic packing_echo;
+
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      packing_echo <= 1'b0;
+    end else begin
+      packing_echo <= packing;
+    end
+  end
+
   // CLOCK CROSSING
   logic        word_available;
   logic [63:0] fifo_word;
@@ -136,7 +149,7 @@ module gnss_capture (
   ) u_packing_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (packing),
+    .d     (packing_echo),
     .q     (packing_seen)
   );
 
@@ -144,15 +157,15 @@ module gnss_capture (
   assign watchdog_expired = idle_cycles == 11'd2047 && !word_available;
   assign capture_abort = capture_busy && !last_stored && (!fe_active || watchdog_expired);
 
-  // The enable rises only once the fe_clk side has been seen idle, so that every capture
-  // starts on a fresh word even after fe_clk stopped with a word half packed. Words that
-  // arrive before it rises are dropped.
+  // The enable rises only once the fe_clk side has been seen idle and the FIFO empty, so that every
+  // capture starts on a fresh word even after fe_clk stopped with a word half packed, or through a
+  // core reset that the write side did not see. Words that arrive before it rises are dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_enable <= 1'b0;
     end else if (last_stored || capture_abort) begin
       capture_enable <= 1'b0;
-    end else if ((capture_start || capture_busy) && !packing_seen) begin
+    end else if ((capture_start || capture_busy) && !packing_seen && !word_available) begin
       capture_enable <= 1'b1;
     end
   end

@@ -99,6 +99,7 @@ module gnss_regs
 
   // REQUEST DECODE
   logic [11:0] address;
+  logic        bank_open;  // the bank's side of the link to the AXI slave is up
   logic        serve;
   logic        write_access;
   logic        read_access;
@@ -112,7 +113,7 @@ module gnss_regs
   assign address = {req_addr[11:2], 2'b00};
 
   // The request toggle comes from axi_clk, whose edges are clk edges, so it is sampled directly.
-  assign serve = bank_ready & slave_ready & (req_toggle != ack_toggle) & ~window_request;
+  assign serve = bank_open & slave_ready & (req_toggle != ack_toggle) & ~window_request;
   assign write_access = serve & req_write;
   assign read_access = serve & ~req_write;
   assign window_access = (write_access & (address == ADDR_TABLE_DATA_HI)) | (read_access & (address == ADDR_TABLE_DATA_LO));
@@ -458,14 +459,19 @@ module gnss_regs
   // These registers are sampled on axi_clk, so they are cleared at a clock edge. While the slave is
   // not ready the toggle is held at 0, where the slave's request starts too. A window access that
   // outlives an AXI reset ends without an acknowledgement, because the slave has forgotten it.
+  // bank_open is cleared one clk edge after the core's reset takes effect, so the slave sees it
+  // qualified with that reset, itself a register on clk: the link closes at the edge at which the core
+  // enters reset, and opens as before at release.
+  assign bank_ready = bank_open & rst_n;
+
   always_ff @(posedge ack_clk) begin
     if (!rst_n) begin
-      bank_ready <= 1'b0;
+      bank_open <= 1'b0;
       ack_toggle <= 1'b0;
       ack_rdata <= '0;
       ack_error <= 1'b0;
     end else if (!slave_ready) begin
-      bank_ready <= 1'b1;
+      bank_open <= 1'b1;
       ack_toggle <= 1'b0;
     end else if (serve & ~window_start) begin
       ack_toggle <= req_toggle;

@@ -80,7 +80,7 @@ reason = "the core's and the front end's reset states reach each other's domain 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.capture_enable", "u_capture.u_capture_enable_sync.stage2", "u_capture.u_fifo.read_gray", "u_capture.u_fifo.write_gray"]
+from = ["u_capture.capture_enable", "u_capture.packing_echo", "u_capture.u_fifo.read_gray", "u_capture.u_fifo.write_gray"]
 reason = "the capture enable and its returned copy are levels held until seen; the FIFO pointers are Gray-coded and change one bit at a time"
 
 [[crossing]]
