@@ -151,8 +151,9 @@ proc build_reset_tree {synchronizer} {
   if {$stage eq "NULL"} {
     error "no net $synchronizer.stage2"
   }
-  # The scan mux may come out of synthesis as a mux cell or as a few gates, so the tree's root is the net within
-  # a few cells of the last stage that reaches the most reset pins.
+  # The scan mux may come out of synthesis as a mux cell or as a few gates, and synthesis may split the reset's
+  # logic loads off along a chain of inverters, so the tree's root is the net that reaches the most reset pins
+  # within a few gates of the last stage, not counting inverters and buffers.
   set net NULL
   set best 0
   set nets [list [list $stage 0]]
@@ -176,9 +177,10 @@ proc build_reset_tree {synchronizer} {
     foreach iterm [$candidate getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [regexp {^sg13g2_(s?dfr|dl)} [[$inst getMaster] getName]]} continue
+      set step [expr {[regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]] ? 0 : 1}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [list [$output getNet] [expr {$depth + 1}]]
+          lappend nets [list [$output getNet] [expr {$depth + $step}]]
         }
       }
     }
