@@ -2381,6 +2381,180 @@ module gnss_engine_tb;
     require_judged("rst_n alone with axi_clk high", first_accepts_core[1]);
     require_judged("rst_n alone with axi_clk low", first_accepts_core[0]);
     require_judged("axi_aresetn alone", first_accepts_axi);
+    check_core_reset_accept();
+  endtask
+
+  // ACCEPT EDGES AFTER RST_N FALLS
+  // Edges are counted from the fall of rst_n: edge 1 is the first axi_clk edge after it and edge 0 the last
+  // one before it. The core's reset takes effect at the second clk edge after the fall, and the slave may
+  // still accept an address up to edge 2.
+  int      accept_fall_cycle = -1;      // clk edges before rst_n fell, -1 before the fall
+  int      accept_fall_edges = 0;       // axi_clk edges before rst_n fell
+  realtime accept_fall_time = 0;
+  int      accept_release_cycle = -1;   // clk edges before rst_n rose, -1 before the release
+  int      accept_cycle = -1;           // clk edge that took the address, -1 before it
+  int      accept_edge = 0;             // the same edge, counted from the fall
+  bit      accept_case_done = 0;
+  int      accept_outcomes [2][5];      // by axi_clk level at the fall: before, edge 1, edge 2, later, after release
+
+  // Judges every axi_clk edge of one case at the ports, from the same sample points as the monitors.
+  task automatic watch_accept_edges(input string what);
+    bit armed;
+    bit core_in_reset;
+    int edge_number;
+
+    armed = 0;
+    while (!accept_case_done) begin
+      @(posedge axi_clk);
+      edge_number = axi_edge_count - accept_fall_edges;
+      core_in_reset = accept_fall_cycle >= 0 && cycle_count > accept_fall_cycle + 2 &&
+                      (accept_release_cycle < 0 || cycle_count <= accept_release_cycle + 2);
+      if (armed) begin
+        accept_cycle = cycle_count;
+        accept_edge = edge_number;
+        if (accept_fall_cycle >= 0 && accept_release_cycle < 0 && edge_number > 2) begin
+          fail($sformatf("%s: address accepted at axi_clk edge %0d after rst_n fell, %0.3f axi_clk cycles after the fall",
+                         what, edge_number, ($realtime - accept_fall_time) / (2.0 * clk_period_ns)));
+        end
+      end
+      #(sample_delay_ns);
+      if (core_in_reset && (axi_arready === 1'b1 || axi_awready === 1'b1)) begin
+        fail($sformatf("%s: a ready rose at axi_clk edge %0d after rst_n fell, %0d clk edges after the fall, with the core in reset",
+                       what, edge_number, cycle_count - accept_fall_cycle));
+      end
+      armed = (axi_arvalid === 1'b1 && axi_arready === 1'b1) ||
+              (axi_awvalid === 1'b1 && axi_wvalid === 1'b1 && axi_awready === 1'b1);
+    end
+  endtask
+
+  // rst_n falls offset clk periods after axi_clk edge 0 and rises at least RESET_MIN_NS later, in the high or
+  // the low half of axi_clk.
+  task automatic drop_core_reset(input int edges, input real offset, input bit release_low);
+    repeat (edges) @(posedge axi_clk);
+    #(offset * clk_period_ns);
+    rst_n = 1'b0;
+    accept_fall_cycle = cycle_count;
+    accept_fall_edges = axi_edge_count;
+    accept_fall_time = $realtime;
+    #(RESET_MIN_NS);
+    axi_tick();
+    if (release_low) begin
+      #(clk_period_ns);
+    end
+    rst_n = 1'b1;
+    accept_release_cycle = cycle_count;
+  endtask
+
+  // One IRQ_ENABLE access, raised at the drive time after edge raise_edge, against one fall of rst_n.
+  task automatic core_reset_accept_case(input bit write, input real offset, input int raise_edge, input bit release_low);
+    string       what;
+    bit          axi_high;
+    logic [31:0] enable;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0]  response;
+    bit          dropped;
+    int          outcome;
+
+    axi_high = offset < 1.0;
+    what = $sformatf("%s of IRQ_ENABLE, rst_n %0.3f clk periods after an axi_clk edge (axi_clk %s), valid after edge %0d",
+                     write ? "write" : "read", offset, axi_high ? "high" : "low", raise_edge);
+    enable = {25'h0, 7'(random_word()) | 7'h01};
+    written = random_word() | 32'h1;
+    write_register(ADDR_IRQ_ENABLE, enable);
+
+    // Fall after edge 5 of the case
+    accept_fall_cycle = -1;
+    accept_release_cycle = -1;
+    accept_cycle = -1;
+    accept_case_done = 0;
+    data = 32'h0;
+    axi_tick();
+    fork
+      watch_accept_edges(what);
+      begin
+        fork
+          drop_core_reset(5, offset, release_low);
+          begin
+            repeat (5 + raise_edge) @(posedge axi_clk);
+            #(drive_delay_ns);
+            if (write) begin
+              axi_write_raw(ADDR_IRQ_ENABLE, written, 4'hF, response, dropped);
+            end else begin
+              axi_read_raw(ADDR_IRQ_ENABLE, data, response, dropped);
+            end
+          end
+        join
+        accept_case_done = 1;
+      end
+    join
+
+    // Response by the accept edge
+    expected = 32'h0;
+    if (dropped || accept_cycle < 0) begin
+      fail($sformatf("%s was dropped or never accepted", what));
+      outcome = 3;
+    end else if (accept_cycle <= accept_fall_cycle) begin
+      outcome = 0;
+      if (!(response === OKAY && (write || data === enable)) && !(response === SLVERR && (write || data === 32'h0))) begin
+        fail($sformatf("%s accepted before the fall: response %b and data 0x%08h, expected OKAY and 0x%08h or SLVERR and 0",
+                       what, response, data, write ? 32'h0 : enable));
+      end
+    end else if (accept_cycle <= accept_release_cycle) begin
+      outcome = (accept_edge <= 2) ? accept_edge : 3;
+      if (response !== SLVERR || (!write && data !== 32'h0)) begin
+        fail($sformatf("%s accepted at edge %0d after the fall: response %b and data 0x%08h, expected SLVERR and 0",
+                       what, accept_edge, response, data));
+      end
+    end else begin
+      outcome = 4;
+      if (response !== OKAY || (!write && data !== 32'h0)) begin
+        fail($sformatf("%s accepted after the release: response %b and data 0x%08h, expected OKAY and 0", what,
+                       response, data));
+      end
+      if (write) begin
+        expected = written & 32'h7F;
+      end
+    end
+    accept_outcomes[axi_high][outcome]++;
+
+    check_register({"IRQ_ENABLE after the release, ", what}, ADDR_IRQ_ENABLE, expected);
+  endtask
+
+  // Ten points of the axi_clk period, five in each half, against a read and a write raised after each edge
+  // from four before the fall to the first after it.
+  task automatic check_core_reset_accept();
+    real offsets [10] = '{0.125, 0.25, 0.5, 0.75, 0.875, 1.125, 1.25, 1.5, 1.75, 1.875};
+    string level;
+
+    power_on();
+    delay_limit = 0;
+    foreach (accept_outcomes[high, outcome]) begin
+      accept_outcomes[high][outcome] = 0;
+    end
+    for (int point = 0; point < 10; point++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int raise_edge = -4; raise_edge <= 1; raise_edge++) begin
+          core_reset_accept_case(write[0], offsets[point], raise_edge, 1'((point + write + raise_edge + 4) % 2));
+        end
+      end
+    end
+
+    // Every kind of accept must have been met in both halves
+    for (int high = 0; high < 2; high++) begin
+      level = high ? "high" : "low";
+      note($sformatf("rst_n with axi_clk %s: %0d accepted before the fall, %0d at edge 1, %0d at edge 2, %0d later, %0d after the release",
+                     level, accept_outcomes[high][0], accept_outcomes[high][1], accept_outcomes[high][2],
+                     accept_outcomes[high][3], accept_outcomes[high][4]));
+      if (accept_outcomes[high][0] == 0 || accept_outcomes[high][1] == 0 || accept_outcomes[high][2] == 0 ||
+          accept_outcomes[high][4] == 0) begin
+        fail($sformatf("the sweep with axi_clk %s missed an accept before the fall, at edge 1, at edge 2 or after the release",
+                       level));
+      end
+    end
+    require_judged("rst_n alone with axi_clk high", first_accepts_core[1]);
+    require_judged("rst_n alone with axi_clk low", first_accepts_core[0]);
   endtask
 
   function automatic logic [31:0] search_cfg_stored(input logic [31:0] written);
