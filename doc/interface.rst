@@ -106,10 +106,13 @@ AXI4-Lite slave
 
 - Addresses are byte addresses of 32-bit registers. ``axi_awaddr[1:0]`` and
   ``axi_araddr[1:0]`` are ignored.
-- One transfer is served at a time. A write is accepted when address and data are both
-  valid, and ``axi_awready`` and ``axi_wready`` are asserted together.
-- When a write and a read are both waiting in the same cycle, the write is served first.
-  Otherwise transfers are served in the order in which they were accepted.
+- One transfer is served at a time, and a new address is accepted only after the previous
+  transfer's response handshake. A write is accepted when address and data are both valid,
+  and ``axi_awready`` and ``axi_wready`` are asserted together.
+- A write is waiting once both its address and its data are valid, so a read that waits
+  while only one of them is valid is served first. When a write and a read are both waiting
+  in the same cycle, the write is served first. Otherwise transfers are served in the order
+  in which they were accepted.
 - Every AXI input but ``axi_bready`` and ``axi_rready`` is registered at the pin. A ready is
   asserted for one cycle at a time, so that back-to-back transfers see at least one cycle
   without ready between them. ``axi_bready`` and ``axi_rready`` pass through one gate into the
@@ -269,7 +272,8 @@ Satellite table
 
 The table is 64 entries of 64 bits. Slot s (0 to 11) uses entries 4s to 4s+3. Entries 48 to
 63 are free for the host. The host loads the first two entries of each slot. The search
-writes the rest, with a bit mask, so that host fields in entry 4s+1 are kept.
+writes the rest. In entry 4s+1 it writes only CODE_INDEX and BEST_BIN, with a bit mask, so
+PREDICTED and bits [47:42] and [63:53] keep what the host wrote.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +287,13 @@ writes the rest, with a bit mask, so that host fields in entry 4s+1 are kept.
      - [15:0], [31:16], [47:32]
      - host
      - LOS_X, LOS_Y, LOS_Z: unit vector from the a-priori position to the satellite,
-       two's complement Q1.14.
+       two's complement Q1.14. Each component lies within plus and minus 1.0 (16,384).
    * - 4s
      - [63:48]
      - host
-     - RATE: the satellite's range rate in the coarse-time unit, Q1.14.
+     - RATE: the satellite's range rate in the coarse-time unit, Q1.14. It must lie within
+       plus and minus 1.0 (16,384), which the host ensures by its choice of the coarse-time
+       unit.
    * - 4s+1
      - [31:0]
      - host
@@ -326,13 +332,18 @@ TRIGGER_ENABLE is clear, ``trigger`` is ignored.
   ABORT_CAUSE is cleared.
 - Otherwise TRIGGER_ERROR is set and nothing else changes.
 
-A capture stores (CAPTURE_MS+1) x 4,096 samples. The first one stored is the first sample
-with ``fe_valid`` high after the start has reached the ``fe_clk`` domain, a few ``fe_clk``
-cycles after the trigger. When the last one is in memory, CAPTURE_BUSY clears and
-CAPTURE_DONE is set. The capture aborts, clears CAPTURE_BUSY and sets CAPTURE_ABORT, when
-the front end is in reset (ABORT_CAUSE 1), or when no 16-sample word has reached the core
-domain for 2,048 core cycles (ABORT_CAUSE 2). At 4.096 Msps words arrive every 449 cycles.
-After an abort the capture memory content is undefined.
+A capture stores (CAPTURE_MS+1) x 4,096 samples, with CAPTURE_MS taken at the trigger. The
+first one stored is the first sample with ``fe_valid`` high that is registered at the port at
+or after the second or third rising edge of ``fe_clk`` after the ``clk`` edge at which the
+trigger is taken, by the phase of the two clocks. A synchronizer that resolves one edge late
+stays within that range. A trigger taken less than 20 cycles after the edge at which
+CAPTURE_BUSY clears waits for the previous capture's packing to stop, which can move that
+edge to the fifth, or to the sixth where a synchronizer resolves late. When the last one is
+in memory, CAPTURE_BUSY clears and CAPTURE_DONE is set. The capture aborts, clears
+CAPTURE_BUSY and sets CAPTURE_ABORT, when the front end is in reset (ABORT_CAUSE 1), or when
+no 16-sample word has reached the core domain for 2,048 core cycles (ABORT_CAUSE 2). At
+4.096 Msps words arrive every 449 cycles. After an abort the capture memory content is
+undefined.
 
 Search
 ~~~~~~
@@ -352,6 +363,12 @@ index. SEARCH_BUSY then clears and SEARCH_DONE is set.
 In steady state one bin takes at most 11,500 core cycles for each millisecond of the
 capture.
 
+The search reads its configuration while it runs, so SEARCH_CFG, CAPTURE_MS, PRN_LIST0..2,
+DOPPLER_START and DOPPLER_STEP must not be changed while SEARCH_BUSY is set. SAT_COUNT,
+BIN_COUNT and CAPTURE_MS are compared with the slot, bin and millisecond in hand at the end of
+every millisecond's correlation. A slot's PRN and DOPPLER_START are taken when the slot starts,
+and DOPPLER_STEP when each further bin starts.
+
 Solve
 ~~~~~
 
@@ -359,6 +376,13 @@ START_SOLVE starts a solve when no capture, search or solve is busy (else COMMAN
 The solve uses the slots in SAT_MASK, tries 2^CANDIDATE_LOG2 clock-bias candidates with
 ITERATIONS sweeps each, and writes SOLUTION_* of the candidate with the least cost. The
 first candidate is kept among equal costs. SOLVE_BUSY then clears and SOLVE_DONE is set.
+SOLVE_CFG is taken at START_SOLVE.
+
+The sweeps correct one unknown at a time and converge slowly where clock bias and the
+vertical are nearly dependent, so in some geometries 255 sweeps stop short of the fit. A
+further solve from the a-priori values corrected by the solution continues the descent.
+SOLUTION_COST need not show a fit cut short, because the residuals change little along that
+direction and the register keeps only bits [47:16] of the cost.
 
 Where requests meet
 -------------------
@@ -398,21 +422,24 @@ Window access during a solve
 The solver owns the satellite table's single port from START_SOLVE until SOLVE_BUSY clears,
 so a window access cannot be served in that time. Up to metal revision 0 (releases 1.0 to
 1.2) the register bank held such an access without a response until the solve ended. A solve
-with n slots in SAT_MASK, C = 2^CANDIDATE_LOG2 candidates and N = ITERATIONS sweeps takes
+with n slots in SAT_MASK, for n from 1 to 12, C = 2^CANDIDATE_LOG2 candidates and
+N = ITERATIONS sweeps takes
 
    28n + 197 + C (2n + 8 + 5Nk) + r (n + 8 + 5Nk - s) core cycles,
 
 where a column of a sweep takes k = 2n + 9 + s cycles, s = max(0, 6 - n) is the wait of a
 slot's gradient for its update, and r is 1 when the best candidate is not the last one, which
-then runs once more without its cost. The longest, 12 slots, 64 candidates and 255 sweeps,
-takes 2,737,476 core cycles (23.8 ms at 115 MHz), as SOLVE_CYCLES read in the bench run
-``solve_length`` (``+test=solve_length``, not in the default list). A host whose interconnect
-times out a silent slave, or a debugger that reads the table during a solve, would see a bus
-fault or a hang for that long. From metal revision 1 on, the access therefore completes in
-the cycle in which the register bank takes it, as an unmapped address does, with SLVERR and
-no effect. The host learns of the refusal from the response, so COMMAND_ERROR, which reports
-refused commands, is left alone. Accesses that do not reach the table (TABLE_DATA_LO writes,
-TABLE_DATA_HI reads and TABLE_INDEX) are served as before.
+then runs once more without its cost. A solve with an empty SAT_MASK takes 2 cycles and
+writes 0 to every register from SOLUTION_X to SOLUTION_CANDIDATE. The longest, 12 slots,
+64 candidates and 255 sweeps, takes 2,737,476 core cycles (23.8 ms at 115 MHz), as
+SOLVE_CYCLES read in the bench run ``solve_length`` (``+test=solve_length``, not in the
+default list). A host whose interconnect times out a silent slave, or a debugger that reads
+the table during a solve, would see a bus fault or a hang for that long. From metal revision
+1 on, the access therefore completes in the cycle in which the register bank takes it, as an
+unmapped address does, with SLVERR and no effect. The host learns of the refusal from the
+response, so COMMAND_ERROR, which reports refused commands, is left alone. Accesses that do
+not reach the table (TABLE_DATA_LO writes, TABLE_DATA_HI reads and TABLE_INDEX) are served as
+before.
 
 Resets
 ------
@@ -432,10 +459,13 @@ directly.
      - Effect
    * - ``rst_n``
      - Resets the register bank, the engine and the read side of the sample FIFO. Every
-       register returns to its reset value and ``irq`` goes low. A capture, search or solve
-       in progress is lost. The FIFO's write side is held in reset until the core has left
-       reset. The AXI slave accepts no new address while the core is in reset, and a
-       transfer that it had accepted completes with SLVERR (read data 0).
+       register returns to its reset value, the window's write and read holding registers
+       are cleared to 0, and ``irq`` goes low. A capture, search or solve in progress is
+       lost. The FIFO's write side is held in reset until the core has left reset. The AXI
+       slave accepts no new address while the core is in reset, and a transfer that it had
+       accepted completes with SLVERR (read data 0). The satellite table keeps its content,
+       so a TABLE_DATA_HI write among those transfers may already have been committed,
+       whole.
    * - ``axi_aresetn``
      - Resets the AXI slave alone. All AXI outputs go low. A transfer in progress is dropped
        without a response. A write that had already been passed to the register bank takes

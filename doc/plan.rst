@@ -425,6 +425,11 @@ Column norms and their reciprocals, once per solve, for j = 0 to 4:
    d[j]   = sum over s of H[s][j]^2                          (32-bit unsigned, Q2.28)
    inv[j] = 0 when d[j] = 0, else min(2^31 - 1, floor(2^59 / d[j]))
 
+Every entry of H lies within plus and minus 2^14, because the host keeps LOS and RATE within
+plus and minus 1.0 (Interface specification, Satellite table). d[j] is then at most 12 x 2^28
+and fits in 32 bits. Twelve rows with RATE above about 1.15 in magnitude would wrap it, and the
+solve would then be wrong.
+
 For each candidate c from 0 to 2^CANDIDATE_LOG2 - 1, with ``off = c << (24 - CANDIDATE_LOG2)``:
 
 .. code-block:: text
