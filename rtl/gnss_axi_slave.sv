@@ -2,6 +2,7 @@
 module gnss_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        axi_rst_sampled,  // the reset synchronizer's last stage, without the scan bypass
   input  logic        bank_ready,
   output logic        slave_ready,
 
@@ -203,10 +204,11 @@ module gnss_axi_slave (
   // REQUEST TO THE CORE
   // The core samples these registers, so the AXI reset clears them at a clock edge. While the bank
   // is not ready the toggle is held at 0, where the bank's acknowledgement starts too. slave_open is
-  // cleared one axi_clk edge after the AXI reset takes effect, so the bank sees it qualified with that
-  // reset, itself a register on axi_clk: the bank stops serving at the edge at which the slave enters
-  // reset, and starts as before at release.
-  assign slave_ready = slave_open & axi_rst_n;
+  // cleared one axi_clk edge after the AXI reset takes effect, so the bank sees it qualified with the
+  // reset synchronizer's last stage: the bank stops serving at the edge at which the slave enters reset,
+  // and starts as before at release. The stage is taken before the scan bypass, which would otherwise
+  // put the axi_aresetn pin in a path to the register bank.
+  assign slave_ready = slave_open & axi_rst_sampled;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin

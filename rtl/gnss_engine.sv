@@ -48,6 +48,7 @@ module gnss_engine
   // crosses between the two as the AXI link flags, and reaches fe_clk through synchronizers.
   logic core_rst_n;
   logic axi_rst_n;
+  logic axi_rst_sampled;
   logic fe_core_rst_n;
   logic core_active_fe;
   logic fe_active_core;
@@ -58,7 +59,8 @@ module gnss_engine
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .rst_n_out (core_rst_n),
+    .rst_n_sampled ()
   );
 
   gnss_reset_sync #(
@@ -67,14 +69,16 @@ module gnss_engine
     .clk       (axi_clk),
     .rst_n_in  (axi_aresetn),
     .scan_mode (scan_mode),
-    .rst_n_out (axi_rst_n)
+    .rst_n_out (axi_rst_n),
+    .rst_n_sampled (axi_rst_sampled)
   );
 
   gnss_reset_sync u_fe_reset (
     .clk       (fe_clk),
     .rst_n_in  (fe_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (fe_core_rst_n)
+    .rst_n_out (fe_core_rst_n),
+    .rst_n_sampled ()
   );
 
   gnss_sync u_core_active_fe (
@@ -106,6 +110,7 @@ module gnss_engine
   gnss_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_n),
+    .axi_rst_sampled (axi_rst_sampled),
     .bank_ready      (bank_ready),
     .slave_ready     (slave_ready),
     .axi_awaddr      (axi_awaddr),

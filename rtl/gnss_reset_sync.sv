@@ -5,7 +5,8 @@ module gnss_reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sampled  // the last stage alone, which scan_mode never bypasses
 );
 
   logic stage1;
@@ -31,6 +32,8 @@ module gnss_reset_sync #(
       end
     end
   endgenerate
+
+  assign rst_n_sampled = stage2;
 
   // The pin drives the reset directly during scan test. The multiplexer is a kit cell that synthesis keeps as
   // it stands, because a rebuilt one let rst_n reach the registers past the synchronizer in functional mode.
