@@ -295,4 +295,4 @@ power-breakdown-fault:
 # CONTINUOUS INTEGRATION
 ci: model-check cases-check twiddle-check lint bench mutants xcheck xcheck-fault flow-ci scan-sim scan-sim-fault \
   antenna-strict-fault correlation-fault cell-breakdown-fault spare-report-fault metal-eco-fault eco-base-fault eco-rtl-check \
-  window-mutants gatesim-judge-fault pin-compare-release-fault power-breakdown-fault
+  window-mutants gatesim-judge-fault pin-compare-release-fault power-breakdown-fault capture-bench link-bench reset-capture-mutants
