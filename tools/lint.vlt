@@ -20,3 +20,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/gnss_fft*.sv" -match "*_word*"
 // SPARE TIE CELLS
 // The spare of each revision bit has its output open until a metal change connects it.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/gnss_metal_revision.sv"
+
+// RESET SYNCHRONIZER STAGES
+// Only the AXI slave reads its reset synchronizer's last stage beside the reset.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/gnss_engine.sv" -match "*rst_n_sampled*"

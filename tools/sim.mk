@@ -118,7 +118,7 @@ xcheck-fault: $(RTL_FILES) $(XCHECK_BENCH)
 # A failed RTL assertion does not stop the bench from printing BENCH PASS, so the control must also exit with 0.
 WINDOW_MUTANT_LIST := tests/mutants/window_slverr.txt
 WINDOW_MUTANT_DIR = $(BUILD_DIR)/window_mutants
-WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=2 +test=solver_only:+metal_revision=2
+WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=3 +test=solver_only:+metal_revision=3
 WINDOW_MUTANT_JOBS := 4
 WINDOW_MUTANT_SIM = $(SIM) --threads 1 --build-threads 1 --top gnss_engine_tb +define+FUNCTIONAL -Itb \
   --timescale 1ns/1ps $(SIM_MODELS) $(patsubst rtl/%,$(WINDOW_MUTANT_DIR)/$$1/rtl/%,$(RTL_FILES)) $(BENCH_FILES)
@@ -168,3 +168,105 @@ window-mutants: $(RTL_FILES) $(BENCH_FILES) $(WINDOW_MUTANT_LIST) tests/mutants/
 	exit $$status
 
 .PHONY: window-mutants
+
+# UNIT BENCHES
+# The capture unit and the AXI link each run alone with the RTL files they need. Both benches reach inside their
+# units, so they run on the RTL only.
+CAPTURE_BENCH := tests/capture/gnss_capture_tb.sv
+CAPTURE_RTL := rtl/gnss_sync.sv rtl/gnss_clock_gate.sv rtl/gnss_sram_512x64.sv rtl/gnss_sample_fifo.sv rtl/gnss_capture.sv
+CAPTURE_SIM = $(SIM) --top gnss_capture_tb +define+FUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS)
+LINK_BENCH := tests/link/gnss_link_tb.sv
+LINK_RTL := rtl/gnss_pkg.sv rtl/gnss_reset_sync.sv rtl/gnss_clock_gate.sv rtl/gnss_axi_slave.sv \
+            rtl/gnss_metal_revision.sv rtl/gnss_regs.sv
+LINK_SIM = $(SIM) --top gnss_link_tb +define+FUNCTIONAL --timescale 1ns/1ps $(SIM_MODELS)
+
+capture-bench: $(CAPTURE_RTL) $(CAPTURE_BENCH)
+	@mkdir -p $(BUILD_DIR)/capture_bench
+	$(CAPTURE_SIM) $(CAPTURE_RTL) $(CAPTURE_BENCH) > $(BUILD_DIR)/capture_bench/capture_bench.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/capture_bench/capture_bench.log; exit 1; }
+	@cat $(BUILD_DIR)/capture_bench/capture_bench.log
+	@tail -1 $(BUILD_DIR)/capture_bench/capture_bench.log | grep -qx "BENCH PASS" \
+	  || { echo "capture bench did not end with BENCH PASS"; exit 1; }
+
+link-bench: $(LINK_RTL) $(LINK_BENCH)
+	@mkdir -p $(BUILD_DIR)/link_bench
+	$(LINK_SIM) $(LINK_RTL) $(LINK_BENCH) > $(BUILD_DIR)/link_bench/link_bench.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/link_bench/link_bench.log; exit 1; }
+	@cat $(BUILD_DIR)/link_bench/link_bench.log
+	@tail -1 $(BUILD_DIR)/link_bench/link_bench.log | grep -qx "BENCH PASS" \
+	  || { echo "link bench did not end with BENCH PASS"; exit 1; }
+
+.PHONY: capture-bench link-bench
+
+# RESET CROSSING MUTANTS
+# Each mutant undoes one mend by which a domain learns of another's reset at the edge at which it takes effect.
+# Every mutant's copy of rtl/ runs both unit benches, and is killed when one of them does not end with BENCH PASS.
+# The mutants of RESET_MUTANT_ENGINE_MUTANTS also run the top-level bench's reset_link run, whose last sweep
+# shows them at the ports. The unchanged copy runs every one of these beside them and must also exit with 0,
+# as in window-mutants.
+RESET_MUTANT_LIST := tests/mutants/reset_capture.txt
+RESET_MUTANT_DIR = $(BUILD_DIR)/reset_capture_mutants
+RESET_MUTANT_RUNS := capture link
+RESET_MUTANT_ENGINE_MUTANTS := bank_ready_unqualified
+RESET_MUTANT_ENGINE_RUN := $(filter +test=reset_link:%,$(BENCH_PLUSARGS))
+RESET_MUTANT_JOBS := 4
+RESET_MUTANT_COPY = $(patsubst rtl/%,$(RESET_MUTANT_DIR)/$$1/rtl/%,$(1))
+RESET_MUTANT_CAPTURE_SIM = $(CAPTURE_SIM) --threads 1 --build-threads 1 $(call RESET_MUTANT_COPY,$(CAPTURE_RTL)) \
+  $(CAPTURE_BENCH)
+RESET_MUTANT_LINK_SIM = $(LINK_SIM) --threads 1 --build-threads 1 $(call RESET_MUTANT_COPY,$(LINK_RTL)) $(LINK_BENCH)
+RESET_MUTANT_ENGINE_SIM = $(SIM) --threads 1 --build-threads 1 --top gnss_engine_tb +define+FUNCTIONAL -Itb \
+  --timescale 1ns/1ps $(SIM_MODELS) $(call RESET_MUTANT_COPY,$(RTL_FILES)) $(BENCH_FILES)
+RESET_MUTANT_RUNS_OF = runs="$(RESET_MUTANT_RUNS)"; \
+  case " control $(RESET_MUTANT_ENGINE_MUTANTS) " in *" $$name "*) runs="$$runs reset_link";; esac
+
+reset-capture-mutants: $(CAPTURE_RTL) $(LINK_RTL) $(RTL_FILES) $(CAPTURE_BENCH) $(LINK_BENCH) $(BENCH_FILES) \
+  design.json $(RESET_MUTANT_LIST) tests/mutants/apply_mutant.py
+	@rm -rf $(RESET_MUTANT_DIR) && mkdir -p $(RESET_MUTANT_DIR)
+	@[ -n "$(RESET_MUTANT_ENGINE_RUN)" ] || { echo "design.json lists no reset_link run"; exit 1; }
+	@names=$$(python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --names) || exit 1; \
+	python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --output $(RESET_MUTANT_DIR)/control || exit 1; \
+	for name in $$names; do \
+	  python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --mutant $$name \
+	    --output $(RESET_MUTANT_DIR)/$$name || exit 1; \
+	done; \
+	\
+	for name in control $$names; do \
+	  $(RESET_MUTANT_RUNS_OF); \
+	  for entry in $$runs; do echo $$name $$entry; done; \
+	done | xargs -n 2 -P $(RESET_MUTANT_JOBS) sh -c ' \
+	  run=$(RESET_MUTANT_DIR)/$$1/$$2; \
+	  start=$$(date +%s%N); \
+	  if [ $$2 = capture ]; then $(RESET_MUTANT_CAPTURE_SIM) --status $$run.status > $$run.log 2>&1; \
+	  elif [ $$2 = link ]; then $(RESET_MUTANT_LINK_SIM) --status $$run.status > $$run.log 2>&1; \
+	  else $(RESET_MUTANT_ENGINE_SIM) --status $$run.status $(subst :, ,$(RESET_MUTANT_ENGINE_RUN)) \
+	    > $$run.log 2>&1; fi; \
+	  echo $$? > $$run.exit; \
+	  echo $$(( ($$(date +%s%N) - start) / 1000000 )) > $$run.ms' reset-mutant-run; \
+	\
+	status=0; \
+	for name in control $$names; do \
+	  killed=; message=; lost=; milliseconds=0; \
+	  $(RESET_MUTANT_RUNS_OF); \
+	  for label in $$runs; do \
+	    run=$(RESET_MUTANT_DIR)/$$name/$$label; \
+	    milliseconds=$$((milliseconds + $$(cat $$run.ms 2>/dev/null || echo 0))); \
+	    if ! head -1 $$run.status 2>/dev/null | grep -q "^ran"; then \
+	      tail -5 $$run.log; lost="$$lost $$label"; continue; \
+	    fi; \
+	    if ! tail -1 $$run.log | grep -qx "BENCH PASS" || { [ $$name = control ] && [ "$$(cat $$run.exit)" != 0 ]; }; then \
+	      killed="$$killed $$label"; \
+	      [ -n "$$message" ] || message=$$(grep -m 1 "^BENCH FAIL" $$run.log || grep -m 1 "^ERROR" $$run.log \
+	        || echo "exit $$(cat $$run.exit) after: $$(tail -1 $$run.log)"); \
+	    fi; \
+	  done; \
+	  message=$$(echo "$$message" | sed "s|$(RESET_MUTANT_DIR)/$$name/||" | cut -c 1-110); \
+	  seconds=$$(printf "%d.%01d" $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100))); \
+	  if [ -n "$$lost" ]; then echo "$$name NOT JUDGED, did not start:$$lost"; status=1; \
+	  elif [ $$name = control ] && [ -n "$$killed" ]; then echo "control FAILED in$$killed, $$seconds s: $$message"; status=1; \
+	  elif [ $$name = control ]; then echo "control passes every run, $$seconds s"; \
+	  elif [ -n "$$killed" ]; then echo "$$name killed by$$killed, $$seconds s: $$message"; \
+	  else echo "$$name SURVIVED, $$seconds s"; status=1; fi; \
+	done; \
+	exit $$status
+
+.PHONY: reset-capture-mutants
