@@ -36,6 +36,16 @@ foreach inst [$block getInsts] {
 set channel_blockage [create_blockage -region [list $corner_x $bottom $channel_east $corner_y] \
   -max_density $leg_channel_density]
 
+# CAPTURE RAM CORNER
+# The capture read buses and the trunks that pass u_capture_ram2's north-east corner turn there between the arm and
+# the north band. Cells placed in the corner's rows left two gcell edges there one track over the derated capacity
+# after the route stage's repair, so those rows are held to a low density.
+set ram_box [[$block findInst u_capture.u_capture_ram2.u_macro] getBBox]
+set ram_east [expr {double([$ram_box xMax]) / $dbu + $macro_halo}]
+set ram_top [expr {double([$ram_box yMax]) / $dbu}]
+set corner_blockage [create_blockage -region [list $ram_east [expr {$ram_top - $ram_corner_size}] \
+  [expr {$ram_east + $ram_corner_size}] [expr {$ram_top + $macro_halo}]] -max_density $ram_corner_density]
+
 source flow/solver_region.tcl
 
 # GLOBAL PLACEMENT
@@ -43,6 +53,7 @@ source flow/solver_region.tcl
 global_placement -density $place_density -routability_driven -routability_target_rc_metric $routability_target \
   -timing_driven -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $channel_blockage
+odb::dbBlockage_destroy $corner_blockage
 odb::dbBlockage_destroy $mouth_blockage
 odb::dbRegion_destroy $multiplier_region
 write_db [stage_file 6 global]

@@ -109,6 +109,8 @@ set place_density_b 0.65                  ;# the same headroom over revision B's
 set leg_channel_density 30                ;# percent, in the FFT leg's west channel during global placement
 set fence_density 0.70                    ;# sizes the multiplier fence in the solver channel
 set mouth_density 20                      ;# percent, in the solver channel's west mouth during global placement
+set ram_corner_density 20                 ;# percent, east of u_capture_ram2's north-east corner
+set ram_corner_size 60.0                  ;# um, the square held there
 # The tree, the full setup repair after it and the hold buffers add routes that placement cannot see. A global
 # route of a placed design left 14 gcell edges over the derated capacity and the route stage's 173, so placement
 # aims its routability below the routes' full capacity.
