@@ -21,6 +21,10 @@ metal alone on release 1.2's base layers.
 A reading of release 1.3's power breakdown and of its known limitations, before new base layers,
 found D26 to D35. Release 2.0 (run r12) carries the fixes, but for parts of D33 and D35.
 
+A reading of release 2.0's RTL against the interface specification found D36 and D37, and a
+search of every crossing between ``clk``, ``axi_clk`` and ``fe_clk`` for the same two causes
+found D38 and the second half of D36. Release 2.1 (run r13) carries the fixes in new base layers.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -348,3 +352,36 @@ found D26 to D35. Release 2.0 (run r12) carries the fixes, but for parts of D33 
        every trunk net over 300 um left nine gcell edges over the derated capacity, so it was
        not kept.
      - The router's logs of both revisions, searched by the run record (r12); open in B.
+   * - D36
+     - The AXI slave learns of the core reset through ``bank_ready``, which the register bank
+       clears one ``clk`` edge after the core reset asserts. With ``rst_n`` falling while
+       ``axi_clk`` is low, the slave raises ``axi_arready`` at an edge at which the core is
+       already in reset, and accepts the address at the third ``axi_clk`` edge after the fall,
+       2.06 to 2.44 cycles after it. The bank learns of the AXI reset through ``slave_ready`` in
+       the same way, one ``axi_clk`` edge late.
+     - medium
+     - The slave sees ``bank_ready`` qualified with the core reset, and the bank sees
+       ``slave_ready`` qualified with the AXI reset synchronizer's last stage, so each side stops
+       at the edge at which the other enters reset. The timing at release is unchanged.
+     - Bench run ``reset_link`` (its last sweep, both halves of ``axi_clk``), ``make link-bench``
+       and ``make reset-capture-mutants``.
+   * - D37
+     - After ``fe_clk`` stops with a word half packed, a restart under a pending capture pushes
+       the old word at the edge at which ``packing`` falls. The write pointer and ``packing``
+       cross to ``clk`` through separate synchronizers, and when the pointer's resolves one
+       edge later, word 0 of the capture holds 15 old samples and every later sample is stored
+       16 places late.
+     - medium
+     - The copy of ``packing`` that returns to ``clk`` falls one ``fe_clk`` edge after
+       ``packing``, so such a word crosses a whole ``fe_clk`` period ahead of it and is drained
+       before the enable rises.
+     - ``make capture-bench`` (the write pointer's synchronizer held one edge late) and ``make
+       reset-capture-mutants``.
+   * - D38
+     - After a core reset through which ``fe_clk`` stays stopped, the FIFO's write side keeps
+       its pointer while the read side restarts from zero, and the synchronized pointer and
+       ``fe_active`` arrive at the same ``clk`` edge. A trigger right after the release opens
+       the capture while the old words are popped, and stores them first.
+     - low
+     - The capture enable also waits for the FIFO to be empty.
+     - ``make capture-bench`` (its core reset case) and ``make reset-capture-mutants``.

@@ -203,8 +203,8 @@ Reset values are 0 unless stated. Fields not listed read as 0 and ignore writes.
      - REVISION
      - RO
      - [7:0] METAL_REVISION, the metal spin of the layout: 0 in release 1.2, 1 in release 1.3
-       (a metal fix on release 1.2's base layers) and 2 in release 2.0 (new base layers). A
-       metal fix on release 2.0 will take 3. Bits [31:8] read 0.
+       (a metal fix on release 1.2's base layers), 2 in release 2.0 and 3 in release 2.1 (new
+       base layers each). A metal fix on release 2.1 will take 4. Bits [31:8] read 0.
    * - 0x030, 0x034, 0x038
      - PRN_LIST0..2
      - RW
