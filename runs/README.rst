@@ -256,6 +256,29 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 718,651
      - 55.7%
 
+   * - r13 A, release 2.1, new base layers from the RTL
+     - c2c9acf, in a copy with the same settings
+     - GDS by the flow, not signed off
+     - not recorded
+     - +0.600 (flow)
+     - 0
+     - +0.102 (flow)
+     - 0 edges
+     - 0 (router)
+     - not recorded
+     - not recorded
+   * - r13 B, release 2.1
+     - c2c9acf
+     - global routing
+     - not recorded
+     -
+     -
+     -
+     - 7 to 11 edges
+     -
+     -
+     -
+
 Records of the runs that decided something:
 
 - r01_width_study.rst
@@ -268,3 +291,4 @@ Records of the runs that decided something:
 - r10_release_1_2.rst
 - r11_release_1_3.rst
 - r12_release_2_0.rst
+- r13_release_2_1.rst

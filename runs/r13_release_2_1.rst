@@ -1,0 +1,121 @@
+r13: release 2.1, RTL mends and the first layouts
+==================================================
+
+Release 2.0's RTL accepted an AXI address at the third ``axi_clk`` edge after ``rst_n`` fell
+while ``axi_clk`` was low, and could store old samples as word 0 of a capture after ``fe_clk``
+stopped with a word half packed. r13 mends both, searches every crossing between ``clk``,
+``axi_clk`` and ``fe_clk`` for the same two causes, and starts new base layers. It ends with the
+RTL and its tests done, revision A routed by the flow, and revision B not yet routed. No sign-off
+ran.
+
+Tests against release 2.0
+-------------------------
+
+Each new test was run on release 2.0's RTL (commit 5a97516) and on release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Release 2.0's RTL
+     - Release 2.1's RTL
+   * - Bench run ``reset_link``, last sweep (``rst_n`` at ten points of the ``axi_clk`` period)
+     - 20 failures, every fall in the low half: address accepted at edge 3, 2.06 to 2.44 cycles
+       after the fall
+     - passes; 10 accepts at edge 1, 10 at edge 2, none later, in each half
+   * - ``make link-bench`` (1,000 falls of each reset, random traffic)
+     - a ready rose after the core reset at 60 edges; the bank acted after the slave's reset at
+       120 edges
+     - passes, 6,960 responses
+   * - ``make capture-bench``, write pointer's synchronizer one edge late
+     - word 0 0x5fffffffffffffff, 255 of 256 words wrong
+     - passes, word 0 0x5555555555555555
+   * - ``make capture-bench``, core reset with ``fe_clk`` stopped, write pointer at 3
+     - two words of capture 1 stored first, 256 words wrong
+     - passes
+   * - ``make reset-capture-mutants`` (four mutants, one undoing each mend)
+     - not applicable
+     - all four killed, the control passes
+
+The bench's other eleven runs gave byte-identical logs with the bench before and after the
+sweep was added. ``FIGURE bin_cycles`` stays at 11,443.
+
+The search of the crossings found the second half of D36 (``slave_ready``) and D38. It also
+found a case that is not mended: ``fe_clk`` stopping between the first and the third of its
+edges after a core reset asserts leaves the write pointer to be cleared only when it restarts.
+It is listed, not tested.
+
+Synthesis
+---------
+
+Qualifying ``slave_ready`` with the AXI reset itself put the ``axi_aresetn`` pin, through the
+reset synchronizer's scan mux, into a path to the register bank. Synthesis does not carry the
+case analysis on ``scan_mode`` through that kept cell, so it timed the pin against the AXI input
+budget into ``clk`` registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Synthesis estimate
+   * - ``slave_ready`` qualified with the reset after the scan mux
+     - 38,109
+     - missed by 1.05 ns, from ``axi_aresetn`` to ``u_regs.window_wdata``
+   * - ``slave_ready`` not qualified (trial)
+     - 37,562
+     - met, 0.14 ns in hand
+   * - qualified with the synchronizer's last stage (kept)
+     - 37,601
+     - met, 0.17 ns in hand
+
+A ``set_false_path`` through the mux's pin input in the synthesis script did not remove the path
+from the estimate. With the first netlist, the reset tree's root search, which stopped three
+gates after the synchronizer, found no net with more than eight reset pins: synthesis had put
+six inverters between the scan mux and the net of 937 reset pins. The search now looks through
+inverters and buffers.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Edges over
+     - Where, and what followed
+   * - A, the 38,109-cell netlist
+     - 1
+     - The south mouth of the 10 um gap between ``u_fft_ram0`` and ``u_fft_ram1``, after repair
+   * - A, the same with the rows under the gap's mouth held to 20%
+     - 2
+     - The gap's mouth again and ``u_capture_ram2``'s north-east corner. Dropped.
+   * - A, the 37,601-cell netlist, release 2.0's flow
+     - 2
+     - ``u_capture_ram2``'s north-east corner (835, 1,325 and 799, 1,332), after repair
+   * - A, routability aim 80%
+     - 1
+     - At the first global route. Dropped.
+   * - A, 60 um east of that corner held to 20% (kept)
+     - 0
+     - GDS; flow's slack +0.600 ns setup, +0.102 ns hold; no router or antenna violation
+   * - B from that A
+     - 11
+     - The lower leg's west channel at the notch (950 to 1,087 um, 648 to 669 um) and both
+       mouths of the FFT gap, at the first global route
+   * - B, upper leg at 60% density
+     - 643
+     - The west channel and the arm's west edge. Dropped.
+   * - B, routability aim 80% in B's spread
+     - 7
+     - The west channel alone, 520 to 660 um
+
+The lower leg and the detector channel are held in B as A placed them, so B's overflow in the
+west channel comes from the upper leg's nets that turn south through it. That was not resolved
+in this run.
+
+Not run
+-------
+
+Sign-off, the gate-level runs, equivalence, power and IR on any release 2.1 layout, and
+revision B's detailed routing.
