@@ -56,6 +56,9 @@ puts "[llength $held] cells held in place, $free cells free above the lower leg 
 
 # SPREAD
 # The multiplier keeps its fence at the middle of u_satellite_ram's pin edge, which the strip leaves as it is.
+# The spread's density is set high so that the upper leg's cells stay out of the held rows. At 65% it moved
+# some 2,000 of them into the free room of the lower leg and the detector channel, and global routing ran 11
+# edges over the derated capacity in the leg's west channel and the FFT row's gaps; at 75% it ran none.
 source flow/solver_region.tcl
 global_placement -incremental -density $place_density_b -routability_driven -routability_target_rc_metric $routability_target
 odb::dbBlockage_destroy $mouth_blockage

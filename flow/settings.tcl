@@ -105,7 +105,7 @@ set column_channel 200.0                  ;# a gap between macros up to this hig
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
 set place_density 0.60
-set place_density_b 0.65                  ;# the same headroom over revision B's least feasible density, 0.55
+set place_density_b 0.75                  ;# a tight spread keeps the upper leg's cells out of the held rows
 set leg_channel_density 30                ;# percent, in the FFT leg's west channel during global placement
 set fence_density 0.70                    ;# sizes the multiplier fence in the solver channel
 set mouth_density 20                      ;# percent, in the solver channel's west mouth during global placement

@@ -4,9 +4,8 @@ r13: release 2.1, RTL mends and the first layouts
 Release 2.0's RTL accepted an AXI address at the third ``axi_clk`` edge after ``rst_n`` fell
 while ``axi_clk`` was low, and could store old samples as word 0 of a capture after ``fe_clk``
 stopped with a word half packed. r13 mends both, searches every crossing between ``clk``,
-``axi_clk`` and ``fe_clk`` for the same two causes, and starts new base layers. It ends with the
-RTL and its tests done, revision A routed by the flow, and revision B not yet routed. No sign-off
-ran.
+``axi_clk`` and ``fe_clk`` for the same two causes, and starts new base layers. Both revisions
+were routed by the flow after the trials below.
 
 Tests against release 2.0
 -------------------------
@@ -99,23 +98,43 @@ Global routing
    * - A, 60 um east of that corner held to 20% (kept)
      - 0
      - GDS; flow's slack +0.600 ns setup, +0.102 ns hold; no router or antenna violation
-   * - B from that A
+   * - B from that A, spread at 65%
      - 11
      - The lower leg's west channel at the notch (950 to 1,087 um, 648 to 669 um) and both
        mouths of the FFT gap, at the first global route
-   * - B, upper leg at 60% density
+   * - B, spread at 60%
      - 643
      - The west channel and the arm's west edge. Dropped.
    * - B, routability aim 80% in B's spread
      - 7
      - The west channel alone, 520 to 660 um
+   * - B, A's west channel blockage (30%) in B's spread too
+     - 6
+     - The detector channel (1,613 to 1,627 um) and the top mouths of both FFT gaps
+   * - B, every held row closed to the spread
+     - 13
+     - Along the west and east die edges of the upper leg; placed setup -3.2 ns. Dropped.
+   * - B, west channel at 30% and the band over the FFT north row closed (or at 50%)
+     - 554 (69)
+     - Both FFT gaps along their whole height. Dropped.
+   * - B, west channel at 30% and routability aim 80%
+     - 163
+     - Dropped.
+   * - B, spread at 70% (with the west channel at 30%)
+     - 1 (7)
+     - The top mouth of the gap between ``u_fft_ram1`` and ``u_replica_ram0``
+   * - B, spread at 70% and routability aim 80%
+     - 3
+     - Dropped.
+   * - B, spread at 75% (kept)
+     - 0
+     - GDS; flow's slack +0.868 ns setup, +0.086 ns hold; no router or antenna violation
 
-The lower leg and the detector channel are held in B as A placed them, so B's overflow in the
-west channel comes from the upper leg's nets that turn south through it. That was not resolved
-in this run.
+The lower leg and the detector channel are held in B as A placed them, but the spread may still
+move free cells into their free room. At 65% it moved 2,076 cells of the upper leg below the
+held line at 739.66 um (1,141 into the band over the FFT north row, 502 into the channel between
+the FFT rows, 433 into the west channel), whose nets then climbed through the west channel and
+the FFT row's gaps. At 70% it moved 1,485, none of them into the channel between the FFT rows.
+Closing the held rows altogether left the upper leg too full. A tighter spread, 75%, keeps most
+of the upper leg where revision A put it.
 
-Not run
--------
-
-Sign-off, the gate-level runs, equivalence, power and IR on any release 2.1 layout, and
-revision B's detailed routing.
