@@ -55,9 +55,9 @@ they stay off the scan chains.
 The REVISION register at 0x02C (interface specification, Registers) reads an 8-bit METAL_REVISION field. Each
 bit is driven by one of two tie cells of opposite value, ``u_regs.u_metal_revision.u_bitN_drive``
 and ``u_bitN_spare``, which stand side by side, and the other cell's output is open. Release
-2.0's base layers drive bit 1 from ``u_bit1_spare`` (tie-high) and the other bits from their
-``_drive`` cells (tie-low), so the field reads 2. Synthesis and the layout stages keep all
-sixteen cells.
+2.1's base layers drive bits 0 and 1 from ``u_bit0_spare`` and ``u_bit1_spare`` (tie-high) and
+the other bits from their ``_drive`` cells (tie-low), so the field reads 3. Synthesis and the
+layout stages keep all sixteen cells.
 
 Patch files
 -----------

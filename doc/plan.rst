@@ -752,6 +752,9 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
 - The west arm holds ``u_capture_ram0`` (MX) and ``u_capture_ram1`` (R0) facing each other
   across the capture channel, with ``u_capture_ram2`` (MX) back to back with
   ``u_capture_ram1`` and facing the north band.
+- The capture's read buses and the trunks between the arm and the north band turn at
+  ``u_capture_ram2``'s north-east corner, so a 60 um square of rows east of it is held to 20%
+  density during global placement (release 2.1).
 - A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
   apart. In each FFT row the gap between the first two macros is 15 um and the row ends 5 um
   from the leg's east edge (release 2.0), because the gaps are the butterfly channel's only way
@@ -803,7 +806,9 @@ revision as a parameter, and keeps A's netlist but for buffers and cell sizes.
   detector's channel above it (release 2.0), whose nets to the butterfly cross the FFT's north
   row through its gaps. The upper leg's other cells, the strip's among them, are spread into its
   shorter rows by a global placement that starts from revision A's places, at a target density
-  of 0.65 (A's headroom over the least feasible density, 0.55), with A's routability aim. The
+  of 0.75, with A's routability aim, so that the upper leg's cells stay out of the held rows
+  (release 2.1). At 0.65 some 2,000 of them moved into the lower leg's free room, and its west
+  channel and the FFT row's gaps ran over the derated capacity. The
   clock trees' cells stay where A put them, but for those in the strip.
 - The reset trees' buffers of the upper leg go to the centre of their loads, the roots beside
   their synchronizer's scan mux, and the trunk repeaters halfway between driver and loads.

@@ -360,6 +360,19 @@ What the two changes did, in A:
   2.71 mW after); the combinational rise of 0.12 mW holds the gates' enable logic and a
   different netlist after synthesis and repair, which were not told apart.
 
+Release 2.1
+-----------
+
+Run on release 2.1's routed layouts and sign-off parasitics (run r13, commit 212872f), with
+``METAL_REVISION=3``. The RTL changes of the release add one register on ``fe_clk`` and a few
+gates to the AXI link and the capture enable, and the layouts are new. The whole run draws
+19.292 mW in A and 19.408 mW in B, within 0.05% of sign-off's 19.302 and 19.418 mW. In A the
+clock tree's buffers, inverters and gates take 3.704 mW (3.870 in release 2.0), the register
+clock pins 5.151 mW (5.156), the registers' data 2.006 mW, the combinational logic 2.799 mW and
+the SRAMs 5.580 mW, as in release 2.0. Idle draws 3.238 mW in A and 3.284 mW in B (3.233 and
+3.571 in release 2.0). The lists below are release 2.0's (r12); release 2.1's idle run was not
+read group by group.
+
 Idle
 ----
 

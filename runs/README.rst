@@ -256,28 +256,28 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 718,651
      - 55.7%
 
-   * - r13 A, release 2.1, new base layers from the RTL
-     - c2c9acf, in a copy with the same settings
-     - GDS by the flow, not signed off
-     - not recorded
-     - +0.600 (flow)
+   * - r13 A, release 2.1, new base layers from the RTL, sign-off
+     - 212872f
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 45,003 placed
+     - +0.601
      - 0
-     - +0.102 (flow)
+     - +0.091
      - 0 edges
-     - 0 (router)
-     - not recorded
-     - not recorded
-   * - r13 B, release 2.1
-     - c2c9acf
-     - global routing
-     - not recorded
-     -
-     -
-     -
-     - 7 to 11 edges
-     -
-     -
-     -
+     - 0 (deck), 0 (router)
+     - 713,614
+     - 50.1%
+   * - r13 B, release 2.1, new base layers from the RTL, sign-off
+     - 212872f
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 45,288 placed
+     - +0.869
+     - 0
+     - +0.083
+     - 0 edges
+     - 0 (deck), 0 (router)
+     - 717,508
+     - 55.6%
 
 Records of the runs that decided something:
 

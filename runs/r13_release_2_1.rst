@@ -4,8 +4,11 @@ r13: release 2.1, RTL mends and the first layouts
 Release 2.0's RTL accepted an AXI address at the third ``axi_clk`` edge after ``rst_n`` fell
 while ``axi_clk`` was low, and could store old samples as word 0 of a capture after ``fe_clk``
 stopped with a word half packed. r13 mends both, searches every crossing between ``clk``,
-``axi_clk`` and ``fe_clk`` for the same two causes, and starts new base layers. Both revisions
-were routed by the flow after the trials below.
+``axi_clk`` and ``fe_clk`` for the same two causes, and builds new base layers of both
+revisions, which after the trials below were signed off from commit 212872f: SIGNOFF PASS with
+``--record`` (29 checks for A, 30 for B) and with ``--release`` (30 and 31). The run used the
+working checkout, on a machine whose ``build/`` was empty at the start of the session; both
+layouts were built there from the RTL by ``make gds``. It was not repeated in a clean clone.
 
 Tests against release 2.0
 -------------------------
@@ -138,3 +141,82 @@ the FFT row's gaps. At 70% it moved 1,485, none of them into the channel between
 Closing the held rows altogether left the upper leg too full. A tighter spread, 75%, keeps most
 of the upper leg where revision A put it.
 
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` found both layouts up to date, signed both revisions off
+side by side at ``-j 5``, ran each revision's own checks and then the closing checks, and ended
+with exit 0. A's part took 132.8 minutes at a peak of 14.1 GiB and B's 130.6 minutes at 14.2 GiB::
+
+   SIGNOFF PASS gnss_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS gnss_engine_b: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed
+           note: survivor 19 (all): rtl/gnss_engine.sv:277: u_search_clock_gate.enable stuck at 1
+           note: survivor 24 (all): rtl/gnss_fft.sv:127: u_fft.forward is never reset
+
+``make release-signoff`` started once the record was written, beside the own checks, and passed
+on the same layouts (A 55.1 minutes at 11.1 GiB, B 52.0 minutes at 11.6 GiB)::
+
+   SIGNOFF PASS gnss_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS gnss_engine_b: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures of sign-off, with release 2.0's (r12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A r12
+     - A r13
+     - B r12
+     - B r13
+   * - ``power_mw``
+     - 19.389
+     - 19.302
+     - 19.924
+     - 19.418
+   * - Setup, slow corner (ns)
+     - +0.426
+     - +0.601
+     - +0.397
+     - +0.869
+   * - Hold, worst corner and mode (ns)
+     - +0.089
+     - +0.091
+     - +0.059
+     - +0.083
+   * - Static IR drop
+     - 0.499%
+     - 0.349% (4.18 mV)
+     - 0.254%
+     - 0.375% (4.50 mV)
+   * - Synthesized cells, placed cells
+     - 37,536, 44,981
+     - 37,589, 45,003
+     - 37,536, 45,381
+     - 37,589, 45,288
+   * - Coverage of lines, branches; mutants killed (all, control)
+     - 99.2%, 97.4%; 28 of 30, 19 of 20
+     - 99.2%, 97.4%; 28 of 30, 19 of 20
+     - same RTL
+     - same RTL
+
+Own checks of both revisions: scan shift in zero delay (5,267 flops on 8 chains) and the six
+gate-level runs with delays at three corners, every one passing; the routed floorplan check
+(A 50.1% of the rows, B 55.6%); the views check; the strict antenna deck; the flow's slack within
+0.001 ns of sign-off's at every mode and corner, and positive with the platform's older cell
+Liberty (A +0.714 ns setup, +0.124 ns hold; B +1.029, +0.097); the spare report, passing but for
+its listed reach miss (145 registers of A and 41 of B beyond 150 um, the farthest 390 and 352 um
+away); the power breakdown (whole runs 19.292 and 19.408 mW, -0.05% against sign-off; idle 3.238
+and 3.284 mW); and equivalence of each routed netlist with the RTL (EQUIVALENT, exit 0). The
+closing checks compared B's pins with A's and both revisions' with release 1.3's (PINS PASS) and
+ran the planted faults of the four-state run, the strict antenna deck, the pin comparisons, the
+gate-level judge and the metal-fix stage. Neither revision's router logs hold a crosstalk
+warning (RSZ-9971).
+
+Not run
+-------
+
+Density rules and fill, dynamic IR drop, crosstalk analysis beyond the router's warning,
+gate-level runs of a long solve or of a stopped ``fe_clk``, and a repeat in a clean clone.
