@@ -9,7 +9,8 @@ signoff SIGNOFF_FLAGS=--record`` (run r13), with ``signoff`` 1.6d and the kit's 
 revision 0.1.4: SIGNOFF PASS for both, with every own check and closing check passing, and
 ``make release-signoff`` passed on both revisions on the same layouts. The run used the working
 checkout on a machine whose ``build/`` was empty at the start of the session, and was not
-repeated in a clean clone.
+repeated in a clean clone. Release 2.1 is commit b97e091, which holds this note, the run record
+and ``runs/signoff.csv``.
 
 What changed from 2.0
 ---------------------
