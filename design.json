@@ -73,18 +73,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +metal_revision=3",
-      "+test=fullscale8 +metal_revision=3",
-      "+test=product +metal_revision=3",
-      "+test=solver_only +metal_revision=3",
-      "+test=reset_core +metal_revision=3",
-      "+test=reset_axi +metal_revision=3",
-      "+test=reset_fe +metal_revision=3",
-      "+test=reset_link +metal_revision=3",
-      "+test=registers_race +metal_revision=3",
-      "+test=registers_race +seed=2 +metal_revision=3",
-      "+test=prn_sweep +metal_revision=3",
-      "+test=window_during_solve +metal_revision=3"
+      "+test=workload +metal_revision=4",
+      "+test=fullscale8 +metal_revision=4",
+      "+test=product +metal_revision=4",
+      "+test=solver_only +metal_revision=4",
+      "+test=reset_core +metal_revision=4",
+      "+test=reset_axi +metal_revision=4",
+      "+test=reset_fe +metal_revision=4",
+      "+test=reset_link +metal_revision=4",
+      "+test=registers_race +metal_revision=4",
+      "+test=registers_race +seed=2 +metal_revision=4",
+      "+test=prn_sweep +metal_revision=4",
+      "+test=window_during_solve +metal_revision=4"
     ]
   },
   "spec": "doc/plan.rst",

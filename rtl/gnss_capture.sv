@@ -5,7 +5,6 @@ module gnss_capture (
   input  logic        test_enable,
   input  logic        fe_clk,
   input  logic        fe_rst_n,
-  input  logic        core_active_fe,
   input  logic        fe_active,
 
   input  logic [1:0]  fe_i,
@@ -92,6 +91,55 @@ module gnss_capture (
     end
   end
 
+  // FIFO RESET HANDSHAKE
+  // The read side is held cleared from either reset until the write side has cleared its pointer at an fe_clk
+  // edge and has been let go again, because fe_clk can stop at any point of a reset and a pointer cleared after
+  // the read side had restarted would be read as words. Each step is a level held until the other side shows it.
+  logic write_release;       // clk: the write side may run
+  logic write_enable;        // fe_clk
+  logic write_held;          // fe_clk: the write pointer was cleared at the last edge
+  logic write_held_seen;
+  logic read_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_release <= 1'b0;
+      read_open <= 1'b0;
+    end else if (!fe_active) begin
+      write_release <= 1'b0;
+      read_open <= 1'b0;
+    end else if (!write_release) begin
+      write_release <= write_held_seen;
+    end else if (!write_held_seen) begin
+      read_open <= 1'b1;
+    end
+  end
+
+  // a reset of the fe_clk side alone lets its end run, and the core side's request clears it afterwards
+  gnss_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_write_release_sync (
+    .clk   (fe_clk),
+    .rst_n (fe_rst_n),
+    .d     (write_release),
+    .q     (write_enable)
+  );
+
+  always_ff @(posedge fe_clk or negedge fe_rst_n) begin
+    if (!fe_rst_n) begin
+      write_held <= 1'b0;
+    end else begin
+      write_held <= !write_enable;
+    end
+  end
+
+  gnss_sync u_write_held_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (write_held),
+    .q     (write_held_seen)
+  );
+
   // CLOCK CROSSING
   logic        word_available;
   logic [63:0] fifo_word;
@@ -99,12 +147,12 @@ module gnss_capture (
   gnss_sample_fifo u_fifo (
     .write_clk    (fe_clk),
     .write_rst_n  (fe_rst_n),
-    .write_enable (core_active_fe),
+    .write_enable (write_enable),
     .push         (push),
     .push_data    ({sample_i, sample_q, packed_samples}),
     .read_clk     (clk),
     .read_rst_n   (rst_n),
-    .read_enable  (fe_active),
+    .read_enable  (read_open),
     .pop          (word_available),
     .available    (word_available),
     .pop_data     (fifo_word)
@@ -158,8 +206,8 @@ module gnss_capture (
   assign capture_abort = capture_busy && !last_stored && (!fe_active || watchdog_expired);
 
   // The enable rises only once the fe_clk side has been seen idle and the FIFO empty, so that every
-  // capture starts on a fresh word even after fe_clk stopped with a word half packed, or through a
-  // core reset that the write side did not see. Words that arrive before it rises are dropped.
+  // capture starts on a fresh word even after fe_clk stopped with a word half packed. Words that
+  // arrive before it rises are dropped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_enable <= 1'b0;

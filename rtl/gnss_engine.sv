@@ -45,12 +45,12 @@ module gnss_engine
 
   // RESETS
   // clk and axi_clk run through reset, so their resets also assert at a clock edge. Their state
-  // crosses between the two as the AXI link flags, and reaches fe_clk through synchronizers.
+  // crosses between the two as the AXI link flags, and the core's reaches fe_clk as the sample
+  // FIFO's reset handshake.
   logic core_rst_n;
   logic axi_rst_n;
   logic axi_rst_sampled;
   logic fe_core_rst_n;
-  logic core_active_fe;
   logic fe_active_core;
 
   gnss_reset_sync #(
@@ -79,13 +79,6 @@ module gnss_engine
     .scan_mode (scan_mode),
     .rst_n_out (fe_core_rst_n),
     .rst_n_sampled ()
-  );
-
-  gnss_sync u_core_active_fe (
-    .clk   (fe_clk),
-    .rst_n (fe_core_rst_n),
-    .d     (core_rst_n),
-    .q     (core_active_fe)
   );
 
   gnss_sync u_fe_active_core (
@@ -246,7 +239,6 @@ module gnss_engine
     .test_enable         (scan_en),
     .fe_clk              (fe_clk),
     .fe_rst_n            (fe_core_rst_n),
-    .core_active_fe      (core_active_fe),
     .fe_active           (fe_active_core),
     .fe_i                (fe_i),
     .fe_q                (fe_q),

@@ -6,16 +6,16 @@ module gnss_metal_revision (
   // BIT DRIVERS AND SPARES
   // Every bit has an unconnected tie cell of the other value beside its driver. A metal-only revision
   // flips the bit by moving its wire from the driver to the spare, with no change to the base layers.
-  // Metal revision 3 (release 2.1, new base layers): bits 0 and 1 are driven by their tie-high cells, and
-  // those bits' tie-low cells are open.
-  sg13g2_tielo u_bit0_drive (.L_LO());
-  sg13g2_tiehi u_bit0_spare (.L_HI(revision[0]));
+  // Metal revision 4 (release 2.2, new base layers): bit 2 is driven by its tie-high cell, and that bit's
+  // tie-low cell is open.
+  sg13g2_tielo u_bit0_drive (.L_LO(revision[0]));
+  sg13g2_tiehi u_bit0_spare (.L_HI());
 
-  sg13g2_tielo u_bit1_drive (.L_LO());
-  sg13g2_tiehi u_bit1_spare (.L_HI(revision[1]));
+  sg13g2_tielo u_bit1_drive (.L_LO(revision[1]));
+  sg13g2_tiehi u_bit1_spare (.L_HI());
 
-  sg13g2_tielo u_bit2_drive (.L_LO(revision[2]));
-  sg13g2_tiehi u_bit2_spare (.L_HI());
+  sg13g2_tielo u_bit2_drive (.L_LO());
+  sg13g2_tiehi u_bit2_spare (.L_HI(revision[2]));
 
   sg13g2_tielo u_bit3_drive (.L_LO(revision[3]));
   sg13g2_tiehi u_bit3_spare (.L_HI());

@@ -2,7 +2,7 @@
 module gnss_sample_fifo (
   input  logic        write_clk,
   input  logic        write_rst_n,
-  input  logic        write_enable,   // low holds the write side cleared
+  input  logic        write_enable,   // low clears the write pointer at each edge
   input  logic        push,
   input  logic [63:0] push_data,
 
@@ -27,10 +27,10 @@ module gnss_sample_fifo (
   assign read_binary = {read_gray[2], read_gray[2] ^ read_gray[1], ^read_gray};
 
   // WRITE SIDE
-  // The pointer is read by the other domain, so it is cleared at an edge and never by the
-  // asynchronous reset. Both sides restart from zero after either reset.
+  // The pointer is read by the other domain, so it is cleared at an edge and never by a reset.
+  // The read side holds its own end cleared until the write side has cleared this one.
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || !write_enable) begin
+    if (!write_enable) begin
       write_gray <= '0;
     end else if (push && !full) begin
       write_gray <= (write_binary + 3'd1) ^ ((write_binary + 3'd1) >> 1);

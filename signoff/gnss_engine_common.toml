@@ -75,13 +75,13 @@ reason = "fe_clk can stop, so fe_rst_n asserts at once and is released through t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stage2", "u_fe_reset.stage2"]
-reason = "the core's and the front end's reset states reach each other's domain through a two-flop synchronizer, and accept logic reads only that copy"
+from = ["u_fe_reset.stage2"]
+reason = "the front end's reset state reaches the core through a two-flop synchronizer, and logic reads only that copy"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.capture_enable", "u_capture.packing_echo", "u_capture.u_fifo.read_gray", "u_capture.u_fifo.write_gray"]
-reason = "the capture enable and its returned copy are levels held until seen; the FIFO pointers are Gray-coded and change one bit at a time"
+from = ["u_capture.capture_enable", "u_capture.packing_echo", "u_capture.write_release", "u_capture.write_held", "u_capture.u_fifo.read_gray", "u_capture.u_fifo.write_gray"]
+reason = "the capture enable, the FIFO's write release and their returned copies are levels held until seen; the FIFO pointers are Gray-coded and step one bit at a time, and a pointer is cleared only while the other end is held cleared or the words are dropped"
 
 [[crossing]]
 scheme = "qualified"

@@ -75,6 +75,10 @@ module gnss_engine_tb;
   localparam logic [31:0] LONG_SOLVE_CFG  = 32'h2004_0001;  // slot 0, 16 candidates, 32 sweeps
   localparam int    SOLVE_WAIT_CYCLES     = 200000;
   localparam int    INVERSE_BACKOFF       = 3600;   // a wipe-off and half an inverse transform before BIN_DONE
+  localparam int    STALE_WORDS           = 105;    // FIFO write pointer 1 of 8 before the core reset
+  localparam int    RESTART_SLOTS         = 2;
+  localparam int    STOPPED_CYCLES        = 200;    // from the trigger to the restart of fe_clk
+  localparam int    PACKING_STOP_CYCLES   = 20;     // from CAPTURE_BUSY clear until packing has stopped
 
   localparam int    FE_IDLE               = 0;
   localparam int    FE_EVERY_CYCLE        = 1;
@@ -199,6 +203,7 @@ module gnss_engine_tb;
   logic        irq_hold_value = 1'b0;
 
   bit          fe_clock_enable = 1;
+  int          fe_edge_count = 0;      // rising edges of fe_clk so far
   int          fe_mode = FE_IDLE;
   bit          fe_from_file = 0;
   int          fe_next_sample = 0;
@@ -253,6 +258,10 @@ module gnss_engine_tb;
       #(FE_PERIOD_NS / 2.0);
       fe_clk = !fe_clk && fe_clock_enable;
     end
+  end
+
+  always @(posedge fe_clk) begin
+    fe_edge_count++;
   end
 
   task automatic clk_tick();
@@ -1623,8 +1632,8 @@ module gnss_engine_tb;
     check_irq_follows({"irq ", when}, 1'b0);
   endtask
 
-  // rst_n alone: in a capture with a read open, in a search with a write open, and with a read answered
-  // but not yet taken.
+  // rst_n alone: in a capture with a read open, in a search with a write open, with a read answered but not
+  // yet taken, and with fe_clk stopped one or two edges into it.
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1632,7 +1641,7 @@ module gnss_engine_tb;
     logic [31:0] expected_timestamp;
     int          accepted;
 
-    watchdog_cycles = 200000;
+    watchdog_cycles = 500000;
     delay_limit = 2;
     power_on();
     write_register(ADDR_IRQ_ENABLE, ALL_EVENTS);
@@ -1752,6 +1761,214 @@ module gnss_engine_tb;
     write_register(ADDR_CTRL, TRIGGER_ENABLE);
     run_capture(1, 0);
     require_judged("rst_n alone with axi_clk high", first_accepts_core[1]);
+
+    // fe_clk stopped in the core reset
+    make_restart_references();
+    core_reset_fe_clk_stopped(1);
+    core_reset_fe_clk_stopped(2);
+  endtask
+
+  // CORE RESET WITH FE_CLK STOPPED
+  // The bench cannot read the capture memory, so each capture is searched and every result field is compared
+  // with those of two captures made the normal way from the same stream, one starting at the sample that
+  // fe_clk edge 2 after the restart registers and one at that of edge 3.
+  logic [3:0]  restart_signal [SAMPLES_PER_MS];
+  logic [31:0] restart_predicted [RESTART_SLOTS];
+  logic [63:0] restart_found [3 * RESTART_SLOTS];         // entries 4s+1 to 4s+3 after the last search
+  logic [63:0] restart_expected [2][3 * RESTART_SLOTS];   // captures from edge 2 and from edge 3
+
+  // Sample k of the stream is sample k + first of the signal, which repeats every millisecond.
+  task automatic load_restart_stream(input int first);
+    for (int index = 0; index < SAMPLES_PER_MS + 4; index++) begin
+      sample_memory[index] = {1'b0, restart_signal[(index + first) % SAMPLES_PER_MS]};
+    end
+    sample_memory[SAMPLES_PER_MS + 4] = 5'h10;
+    samples_loaded = SAMPLES_PER_MS + 4;
+  endtask
+
+  task automatic search_restart_capture();
+    int bin_cycles;
+    write_register(ADDR_SEARCH_CFG, 32'h0100 | RESTART_SLOTS);
+    write_register(ADDR_PRN_LIST0, 32'h0000_0100);
+    write_register(ADDR_DOPPLER_START, 32'h0);
+    write_register(ADDR_DOPPLER_STEP, 32'h0);
+    run_search(RESTART_SLOTS, 1, 1, bin_cycles);
+    for (int slot = 0; slot < RESTART_SLOTS; slot++) begin
+      for (int part = 1; part <= 3; part++) begin
+        read_entry(4 * slot + part, restart_found[3 * slot + part - 1]);
+      end
+    end
+  endtask
+
+  function automatic bit restart_matches(input int variant);
+    for (int index = 0; index < 3 * RESTART_SLOTS; index++) begin
+      if (restart_found[index] !== restart_expected[variant][index]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // PRN 1 and 2 on I at their own delays, noise on Q
+  task automatic make_restart_references();
+    int base;
+    base = random_below(1024);
+    for (int slot = 0; slot < RESTART_SLOTS; slot++) begin
+      synthetic_code[slot] = ca_code(slot + 1);
+      synthetic_delay[slot] = (base + 300 * slot + random_below(24)) % 1024;
+      restart_predicted[slot] = random_word();
+      write_entry(4 * slot + 1, {random_word(), restart_predicted[slot]});
+    end
+    synthesize_capture(RESTART_SLOTS);
+    for (int sample = 0; sample < SAMPLES_PER_MS; sample++) begin
+      restart_signal[sample] = sample_memory[sample][3:0];
+    end
+
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    for (int variant = 0; variant < 2; variant++) begin
+      load_restart_stream(variant);
+      run_capture(1, 1);
+      search_restart_capture();
+      for (int slot = 0; slot < RESTART_SLOTS; slot++) begin
+        check_slot_result(slot, 1, restart_predicted[slot], synthetic_delay[slot]);
+      end
+      for (int index = 0; index < 3 * RESTART_SLOTS; index++) begin
+        restart_expected[variant][index] = restart_found[index];
+      end
+    end
+    if (restart_matches(0)) begin
+      fail("the searches of captures one sample apart give the same results, so they cannot tell edge 2 from edge 3");
+    end
+  endtask
+
+  // A capture of STALE_WORDS words aborts for want of samples. rst_n then falls, fe_clk makes fe_edges rising
+  // edges after the clk edge at which the reset takes effect and stops low, and a trigger is taken before it
+  // runs again with a valid sample at every edge.
+  task automatic core_reset_fe_clk_stopped(input int fe_edges);
+    logic [31:0] expected_timestamp;
+    logic [31:0] status;
+    string       what;
+    string       mismatch;
+    int          done_cycle;
+    int          restart_edge;
+    int          done_edges;
+    int          start_edge;
+    int          late;
+
+    what = $sformatf("fe_clk stopped %0d edges into rst_n", fe_edges);
+    if (fe_edges == 1) begin
+      what = "fe_clk stopped 1 edge into rst_n";
+    end
+    power_on();
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT);
+
+    // Stale words
+    fe_mode = FE_IDLE;
+    fe_from_file = 0;
+    fe_next_sample = 0;
+    fe_sample_limit = 16 * STALE_WORDS;
+    pulse_trigger(expected_timestamp);
+    fe_ticks(START_GAP_FE_CYCLES);
+    fe_mode = FE_EVERY_CYCLE;
+    wait_for_irq({"the abort before ", what}, 8 * 16 * STALE_WORDS + 2 * ABORT_IDLE_CYCLES, done_cycle);
+    fe_mode = FE_IDLE;
+    if (fe_next_sample != 16 * STALE_WORDS) begin
+      fail($sformatf("%s: %0d samples sent before the abort, expected %0d", what, fe_next_sample, 16 * STALE_WORDS));
+    end
+    check_register({"IRQ_STATUS after the stale words, ", what}, ADDR_IRQ_STATUS, CAPTURE_ABORT);
+    check_register({"CAPTURE_INFO after the stale words, ", what}, ADDR_CAPTURE_INFO, 32'h2);
+
+    // Core reset
+    // rst_n waits until packing has stopped. Sooner, fe_clk would stop with packing high and move the start of
+    // the next capture later, as after a trigger within PACKING_STOP_CYCLES of an abort.
+    while (cycle_count < done_cycle + PACKING_STOP_CYCLES) begin
+      clk_tick();
+    end
+    clk_tick();
+    rst_n = 1'b0;
+    fork
+      #(RESET_HOLD_NS);
+      begin
+        repeat (2) @(posedge clk);
+        repeat (fe_edges) @(posedge fe_clk);
+        fe_clock_enable = 0;
+      end
+    join
+    axi_tick();
+    rst_n = 1'b1;
+    if (fe_clk !== 1'b0) begin
+      fail($sformatf("%s: fe_clk is not stopped low at the release", what));
+    end
+
+    // Trigger with fe_clk stopped
+    write_register(ADDR_CTRL, TRIGGER_ENABLE);
+    write_register(ADDR_IRQ_ENABLE, CAPTURE_DONE | CAPTURE_ABORT | TRIGGER_ERROR);
+    pulse_trigger(expected_timestamp);
+    check_register({"STATUS after a trigger with fe_clk stopped, ", what}, ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+    check_register({"IRQ_STATUS after a trigger with fe_clk stopped, ", what}, ADDR_IRQ_STATUS, 32'h0);
+    clk_ticks(STOPPED_CYCLES);
+    check_register({"STATUS before fe_clk restarts, ", what}, ADDR_STATUS, CAPTURE_BUSY | FE_ACTIVE);
+
+    // Restart with a valid sample at every edge. Edge 1 registers the last sample of the signal and edge 2
+    // its first.
+    load_restart_stream(SAMPLES_PER_MS - 1);
+    fe_from_file = 1;
+    fe_sample_limit = samples_loaded;
+    fe_watch_count = SAMPLES_PER_MS + 2;
+    fe_watch_cycle = 0;
+    {fe_i, fe_q} = sample_memory[0][3:0];
+    fe_valid = 1'b1;
+    fe_next_sample = 1;
+    fe_mode = FE_EVERY_CYCLE;
+    restart_edge = fe_edge_count;
+    fe_clock_enable = 1;
+    wait_for_irq({"the end of the capture after ", what}, 8 * SAMPLES_PER_MS + 4000, done_cycle);
+    done_edges = fe_edge_count - restart_edge;
+    fe_mode = FE_IDLE;
+    if (done_cycle < 0) begin
+      return;
+    end
+    read_register(ADDR_IRQ_STATUS, status);
+    if (status & CAPTURE_ABORT) begin
+      read_register(ADDR_CAPTURE_INFO, status);
+      fail($sformatf("%s: the capture after the restart aborted with ABORT_CAUSE %0d", what, status[1:0]));
+      return;
+    end
+    expect_equal({"IRQ_STATUS after the capture, ", what}, status, CAPTURE_DONE);
+    check_register({"CAPTURE_INFO after the capture, ", what}, ADDR_CAPTURE_INFO, 32'h0);
+    check_register({"STATUS after the capture, ", what}, ADDR_STATUS, FE_ACTIVE);
+    check_register({"TIMESTAMP after the capture, ", what}, ADDR_TIMESTAMP, expected_timestamp);
+    clear_events(ALL_EVENTS);
+
+    // Content and start
+    search_restart_capture();
+    start_edge = 0;
+    for (int variant = 0; variant < 2; variant++) begin
+      if (restart_matches(variant)) begin
+        start_edge = variant + 2;
+      end
+    end
+    late = 4 * ((int'(restart_found[0][41:32]) - synthetic_delay[0] + 1536) % 1024 - 512);
+    mismatch = {what, ": the search results match neither a capture from fe_clk edge 2 after the restart nor one from edge 3"};
+    if (start_edge == 0 && late != 0) begin
+      fail($sformatf("%s, and CODE_INDEX %0d of slot 0 puts the samples about %0d places late", mismatch,
+                     restart_found[0][41:32], late));
+    end else if (start_edge == 0) begin
+      fail({mismatch, ", though CODE_INDEX of slot 0 puts the start within 4 samples"});
+    end else begin
+      note($sformatf("%s: the capture holds the samples from fe_clk edge %0d after the restart, done at edge %0d",
+                     what, start_edge, done_edges));
+    end
+
+    // CAPTURE_DONE at the last sample
+    start_edge = (start_edge == 3) ? 3 : 2;
+    if (done_edges < start_edge + SAMPLES_PER_MS - 1) begin
+      fail($sformatf("%s: CAPTURE_DONE came at fe_clk edge %0d after the restart, before the last of 4,096 samples from edge %0d reached the port",
+                     what, done_edges, start_edge));
+    end else if (done_cycle - fe_watch_cycle > 400) begin
+      fail($sformatf("%s: CAPTURE_DONE came %0d cycles after the last sample", what, done_cycle - fe_watch_cycle));
+    end
   endtask
 
   // axi_aresetn alone, in a search: a write and a read are cut off, the engine and irq carry on.

@@ -12,9 +12,11 @@ module gnss_capture_tb;
   localparam int         LEAD_SAMPLES = 48;         // capture 2 opens with this many samples of 0101
   localparam int         STOP_AFTER_WORDS = 3;      // words of capture 1 stored before fe_clk stops
   localparam int         STALE_WORDS = 3;           // write pointer left by capture 1 of the core reset case
+  localparam int         STOPPED_STALE_WORDS = 105; // capture 1 of the stopped-clock cases, write pointer 1
   localparam real        CORE_RESET_NS = 300.0;
   localparam int         ABORT_IDLE_CYCLES = 2048;
   localparam int         STOPPED_CYCLES = 200;      // from the second trigger to the restart of fe_clk
+  localparam int         PACKING_STOP_CYCLES = 20;  // from CAPTURE_BUSY clear until packing has stopped
   localparam int         CAPTURE_CYCLES = 140000;   // a whole capture at one sample in four takes 115,000
   localparam int         READ_LATENCY = 4;          // clk edges from capture_read to capture_data
   localparam logic [3:0] OLD_SAMPLE = 4'b1111;
@@ -25,7 +27,6 @@ module gnss_capture_tb;
   logic        rst_n;
   logic        fe_clk;
   logic        fe_rst_n;
-  logic        core_active_fe;
   logic        fe_active;
   logic [1:0]  fe_i;
   logic [1:0]  fe_q;
@@ -48,7 +49,6 @@ module gnss_capture_tb;
     .test_enable         (1'b0),
     .fe_clk              (fe_clk),
     .fe_rst_n            (fe_rst_n),
-    .core_active_fe      (core_active_fe),
     .fe_active           (fe_active),
     .fe_i                (fe_i),
     .fe_q                (fe_q),
@@ -69,14 +69,7 @@ module gnss_capture_tb;
     .capture_data        (capture_data)
   );
 
-  // reset states cross as in the engine
-  gnss_sync u_core_active_fe (
-    .clk   (fe_clk),
-    .rst_n (fe_rst_n),
-    .d     (rst_n),
-    .q     (core_active_fe)
-  );
-
+  // front-end reset state seen by the core, as in the engine
   gnss_sync u_fe_active_core (
     .clk   (clk),
     .rst_n (rst_n),
@@ -152,10 +145,12 @@ module gnss_capture_tb;
 
   // FRONT END
   bit samples_withheld;  // fe_clk runs with no valid sample
+  bit every_cycle;       // a valid sample at every edge, not one in four
+  int lead_samples;
 
   // One sample in four is valid, and the data pins carry junk between valid samples. Capture 1 sees 1111
   // alone. From the restart of fe_clk on, every valid sample is recorded with the fe_clk edge that takes it
-  // into the port register: first LEAD_SAMPLES of 0101, then random values.
+  // into the port register: first lead_samples of 0101, then random values.
   logic [31:0] random_state;
   int          fe_phase;
   logic [3:0]  driven [SAMPLES + 256];
@@ -173,7 +168,7 @@ module gnss_capture_tb;
     logic [3:0] sample;
     if (!recording) begin
       sample = OLD_SAMPLE;
-    end else if (driven_count < LEAD_SAMPLES) begin
+    end else if (driven_count < lead_samples) begin
       sample = NEW_SAMPLE;
     end else begin
       sample = random_nibble();
@@ -190,7 +185,7 @@ module gnss_capture_tb;
   always @(posedge fe_clk) begin
     #(FE_DRIVE_DELAY_NS);
     fe_phase = (fe_phase + 1) % 4;
-    if (fe_phase == 0 && !samples_withheld) begin
+    if ((fe_phase == 0 || every_cycle) && !samples_withheld) begin
       present_sample();
     end else begin
       fe_valid = 1'b0;
@@ -215,13 +210,21 @@ module gnss_capture_tb;
   // END OF SAMPLES
   // In the core reset case the front end stops sending valid samples as soon as the FIFO's write pointer
   // reaches STALE_WORDS, before another word is started.
+  // With a sample at every edge there is no such gap, so the stopped-clock cases withhold them from the edge
+  // after the last sample of word STOPPED_STALE_WORDS, counted from the rise of packing.
   bit withhold_armed;
+  bit count_stale_words;
+  int last_stale_edge = -1;
 
   always @(posedge fe_clk) begin
     #(1.0);
     if (withhold_armed && dut.u_fifo.write_binary == 3'(STALE_WORDS)) begin
       samples_withheld = 1'b1;
       withhold_armed = 1'b0;
+    end
+    if (last_stale_edge >= 0 && fe_edge_count >= last_stale_edge) begin
+      samples_withheld = 1'b1;
+      last_stale_edge = -1;
     end
   end
 
@@ -233,6 +236,10 @@ module gnss_capture_tb;
   always @(posedge dut.packing) begin
     if (recording) begin
       packing_rise_edge = fe_edge_count;
+    end
+    if (count_stale_words) begin
+      last_stale_edge = fe_edge_count + 16 * STOPPED_STALE_WORDS - 1;
+      count_stale_words = 1'b0;
     end
   end
 
@@ -264,6 +271,7 @@ module gnss_capture_tb;
   // EVENT MONITOR
   // Sampled in the middle of each clk cycle.
   int done_count;
+  int done_edge;
   int abort_count;
   int abort_cycle;
   int trigger_error_count;
@@ -276,6 +284,7 @@ module gnss_capture_tb;
       end
       if (event_capture_done) begin
         done_count++;
+        done_edge = fe_edge_count;
       end
       if (event_capture_abort) begin
         abort_count++;
@@ -290,13 +299,13 @@ module gnss_capture_tb;
   // OLD WORDS AFTER THE CORE RESET
   bit watch_old_words;
   int old_words_popped;
-  int old_words_in_capture;  // popped while CAPTURE_BUSY is set
+  int old_words_before_capture;  // popped while CAPTURE_BUSY is clear
 
   always @(negedge clk) begin
     if (watch_old_words && rst_n && dut.word_available) begin
       old_words_popped++;
-      if (capture_busy) begin
-        old_words_in_capture++;
+      if (!capture_busy) begin
+        old_words_before_capture++;
       end
     end
   end
@@ -314,14 +323,16 @@ module gnss_capture_tb;
     fe_phase = 0;
     recording = 1'b0;
     stop_armed = 1'b0;
+    every_cycle = 1'b0;
+    lead_samples = LEAD_SAMPLES;
     fe_clock_running = 1'b1;
     #(RESET_HOLD_NS);
     fe_rst_n = 1'b1;
     clk_tick();
     rst_n = 1'b1;
     clk_ticks(40);
-    if (fe_active !== 1'b1 || core_active_fe !== 1'b1) begin
-      fail("the reset states did not cross after power-on");
+    if (fe_active !== 1'b1) begin
+      fail("fe_active did not rise after power-on");
     end
     done_count = 0;
     abort_count = 0;
@@ -567,21 +578,20 @@ module gnss_capture_tb;
     note($sformatf("fe_clk stopped with the write pointer at %0d after capture 1 aborted", dut.u_fifo.write_binary));
 
     // Core reset with fe_clk stopped
-    // core_active_fe and fe_active come from the synchronizers above, wired as in the engine. Without an fe_clk
-    // edge core_active_fe stays high, so the write side keeps its pointer. fe_active falls with rst_n and rises
-    // at the second clk edge after the release, in the same edge as the old write pointer.
+    // fe_active comes from the synchronizer above, wired as in the engine. It falls with rst_n and rises at the
+    // second clk edge after the release. With no fe_clk edge the write side cannot take the reset, so it keeps
+    // its pointer.
     abort_count = 0;
     done_count = 0;
     trigger_error_count = 0;
     old_words_popped = 0;
-    old_words_in_capture = 0;
+    old_words_before_capture = 0;
     watch_old_words = 1'b1;
     clk_tick();
     rst_n = 1'b0;
     #(CORE_RESET_NS);
-    if (core_active_fe !== 1'b1 || fe_active !== 1'b0) begin
-      fail($sformatf("core_active_fe is %b and fe_active %b in the core reset, expected 1 and 0", core_active_fe,
-                     fe_active));
+    if (fe_active !== 1'b0) begin
+      fail("fe_active is still high in the core reset");
     end
     clk_tick();
     rst_n = 1'b1;
@@ -606,15 +616,16 @@ module gnss_capture_tb;
     // Capture 2 waits with fe_clk stopped
     clk_ticks(STOPPED_CYCLES);
     watch_old_words = 1'b0;
-    if (old_words_popped != STALE_WORDS) begin
-      fail($sformatf("%0d old words were popped after the core reset, expected %0d", old_words_popped, STALE_WORDS));
+    if (old_words_popped > STALE_WORDS) begin
+      fail($sformatf("%0d words were popped with fe_clk stopped, but the FIFO held only %0d", old_words_popped,
+                     STALE_WORDS));
     end
-    if (old_words_in_capture != STALE_WORDS - 1) begin
-      fail($sformatf("%0d old words were popped in capture 2, expected %0d, so the trigger was late",
-                     old_words_in_capture, STALE_WORDS - 1));
+    if (old_words_before_capture >= STALE_WORDS) begin
+      fail($sformatf("all %0d old words were popped before capture 2 started, so the trigger was late",
+                     old_words_before_capture));
     end
-    note($sformatf("%0d old words popped after the release, %0d of them with capture 2 busy", old_words_popped,
-                   old_words_in_capture));
+    note($sformatf("%0d old words popped after the release, %0d of them before capture 2 started",
+                   old_words_popped, old_words_before_capture));
 
     // Restart, with a valid sample at the first edge
     samples_withheld = 1'b0;
@@ -693,9 +704,156 @@ module gnss_capture_tb;
                    mismatches));
   endtask
 
+  // CORE RESET WITH FE_CLK STOPPED AFTER ONE OR TWO EDGES
+  // Capture 1 stores STOPPED_STALE_WORDS words of 1111, sent at every edge, and is ended by the watchdog. rst_n
+  // then falls, fe_clk makes fe_edges rising edges and stops low, and capture 2 is triggered before fe_clk runs
+  // again with random samples at every edge. Capture 2 must start at the sample of edge 2 or 3 after the restart.
+  task automatic run_stopped_reset_case(input int fe_edges);
+    int          waited;
+    int          start;
+    int          old_words_stored;
+    int          mismatches [2];
+    logic [63:0] stored [WORDS];
+
+    case_name = $sformatf("core reset, fe_clk stopped after %0d edges", fe_edges);
+    if (fe_edges == 1) begin
+      case_name = "core reset, fe_clk stopped after 1 edge";
+    end
+    late_pointer = 1'b0;
+    samples_withheld = 1'b0;
+    power_on();
+    every_cycle = 1'b1;
+    lead_samples = 0;
+
+    // Capture 1, ended by the watchdog
+    random_state = 32'h2545_F491;
+    count_stale_words = 1'b1;
+    take_trigger("capture 1");
+    waited = 0;
+    while (abort_count == 0 && waited < 8 * 16 * STOPPED_STALE_WORDS + 2 * ABORT_IDLE_CYCLES) begin
+      clk_tick();
+      waited++;
+    end
+    if (abort_count != 1 || done_count != 0 || capture_abort_cause !== 2'd2) begin
+      fail($sformatf("capture 1 gave %0d aborts with cause %0d and %0d completions, expected one abort with cause 2",
+                     abort_count, capture_abort_cause, done_count));
+      return;
+    end
+    if (dut.u_fifo.write_binary !== 3'(STOPPED_STALE_WORDS)) begin
+      fail($sformatf("capture 1 left the write pointer at %0d, expected %0d", dut.u_fifo.write_binary,
+                     STOPPED_STALE_WORDS % 8));
+      return;
+    end
+
+    // Core reset
+    // rst_n waits until packing has stopped. Sooner, fe_clk would stop with packing high and move the start of
+    // capture 2 later, as after a trigger within PACKING_STOP_CYCLES of an abort.
+    while (cycle_count < abort_cycle + PACKING_STOP_CYCLES) begin
+      clk_tick();
+    end
+    abort_count = 0;
+    done_count = 0;
+    trigger_error_count = 0;
+    clk_tick();
+    rst_n = 1'b0;
+    fork
+      #(RESET_HOLD_NS);
+      begin
+        repeat (fe_edges) @(posedge fe_clk);
+        fe_clock_running = 1'b0;
+      end
+    join
+    clk_tick();
+    rst_n = 1'b1;
+    clk_ticks(2);
+
+    // Capture 2 waits with fe_clk stopped
+    take_trigger("capture 2");
+    clk_ticks(STOPPED_CYCLES);
+    if (capture_busy !== 1'b1 || abort_count != 0 || done_count != 0) begin
+      fail("capture 2 ended before fe_clk started again");
+      return;
+    end
+
+    // Restart, with a valid sample at the first edge
+    samples_withheld = 1'b0;
+    random_state = 32'h7F4A_7C15 ^ 32'(fe_edges);
+    recording = 1'b1;
+    driven_count = 0;
+    packing_rise_edge = -1;
+    restart_edge = fe_edge_count;
+    fe_phase = 0;
+    present_sample();
+    fe_clock_running = 1'b1;
+
+    waited = 0;
+    while (done_count == 0 && abort_count == 0 && waited < CAPTURE_CYCLES) begin
+      clk_tick();
+      waited++;
+    end
+    recording = 1'b0;
+    clk_ticks(2);
+    if (abort_count != 0) begin
+      fail($sformatf("capture 2 aborted with ABORT_CAUSE %0d", capture_abort_cause));
+      return;
+    end
+    if (done_count != 1) begin
+      fail($sformatf("capture 2 is not done after %0d cycles", CAPTURE_CYCLES));
+      return;
+    end
+
+    // Read back
+    for (int index = 0; index < WORDS; index++) begin
+      read_word(index, stored[index]);
+    end
+
+    // Sample k is registered at edge k + 1 after the restart, so a start at edge 2 or 3 stores sample 1 or 2 first.
+    for (int variant = 0; variant < 2; variant++) begin
+      mismatches[variant] = 0;
+      for (int index = 0; index < WORDS; index++) begin
+        if (stored[index] !== expected_word(1 + variant, index)) begin
+          mismatches[variant]++;
+        end
+      end
+    end
+    start = (mismatches[1] < mismatches[0]) ? 2 : 1;
+    if (mismatches[start - 1] == 0) begin
+      note($sformatf("capture 2 holds the samples from fe_clk edge %0d after the restart, packing rose at edge %0d",
+                     start + 1, packing_rise_edge - restart_edge));
+    end else begin
+      old_words_stored = 0;
+      while (old_words_stored < WORDS && stored[old_words_stored] === {16{OLD_SAMPLE}}) begin
+        old_words_stored++;
+      end
+      fail($sformatf("capture 2 has %0d of %0d words wrong against a start at fe_clk edge %0d after the restart",
+                     mismatches[start - 1], WORDS, start + 1));
+      if (old_words_stored > 0) begin
+        fail($sformatf("capture 2 opens with %0d words of capture 1", old_words_stored));
+      end
+      for (int variant = 0; variant < 2 && old_words_stored > 0; variant++) begin
+        waited = 0;
+        for (int index = old_words_stored; index < WORDS; index++) begin
+          if (stored[index] !== expected_word(1 + variant, index - old_words_stored)) begin
+            waited++;
+          end
+        end
+        if (waited == 0) begin
+          fail($sformatf("words %0d to %0d hold the samples from fe_clk edge %0d, %0d places late", old_words_stored,
+                         WORDS - 1, variant + 2, 16 * old_words_stored));
+        end
+      end
+    end
+
+    // CAPTURE_DONE after the last sample, which edge start + SAMPLES registers
+    if (done_edge - restart_edge < start + SAMPLES) begin
+      fail($sformatf("CAPTURE_DONE came at fe_clk edge %0d after the restart, %0d edges before the last sample",
+                     done_edge - restart_edge, start + SAMPLES - done_edge + restart_edge));
+    end
+  endtask
+
   // WATCHDOG
   initial begin
-    wait (cycle_count >= 3 * (CAPTURE_CYCLES + 4 * ABORT_IDLE_CYCLES + 2 * STOPPED_CYCLES + 10000));
+    wait (cycle_count >= 5 * (CAPTURE_CYCLES + 4 * ABORT_IDLE_CYCLES + 2 * STOPPED_CYCLES + 10000));
     fail("watchdog: the bench is not done");
     $finish;
   end
@@ -706,6 +864,8 @@ module gnss_capture_tb;
     run_case(1'b0);
     run_case(1'b1);
     run_reset_case();
+    run_stopped_reset_case(1);
+    run_stopped_reset_case(2);
     clk_ticks(10);
     if (failures == 0) begin
       $display("BENCH PASS");

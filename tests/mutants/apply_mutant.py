@@ -6,6 +6,7 @@ import shutil
 import sys
 
 FIELDS = ('name', 'file', 'original', 'replacement')
+OPTIONAL = ('survives',)  # the reason a mutant is known to survive every run of the list
 
 
 def read_list(path):
@@ -25,8 +26,8 @@ def read_list(path):
                 block = {}
             continue
         key, separator, value = line.partition(': ')
-        if not separator or key not in FIELDS or key in block:
-            sys.exit(f'{path}:{number}: expected one of {", ".join(FIELDS)} once per mutant')
+        if not separator or key not in FIELDS + OPTIONAL or key in block:
+            sys.exit(f'{path}:{number}: expected one of {", ".join(FIELDS + OPTIONAL)} once per mutant')
         block[key] = value
 
     names = set()
@@ -47,6 +48,8 @@ def main():
     parser = argparse.ArgumentParser(description='Copy rtl/ and apply one mutant of a list to the copy.')
     parser.add_argument('--list', required=True, help='mutant list')
     parser.add_argument('--names', action='store_true', help='print the names of the list and stop')
+    parser.add_argument('--survivors', action='store_true',
+                        help='print the names of the mutants listed as surviving and stop')
     parser.add_argument('--mutant', help='mutant to apply; without it the copy is left unchanged')
     parser.add_argument('--output', help='folder that receives rtl/')
     options = parser.parse_args()
@@ -54,6 +57,9 @@ def main():
     mutants = read_list(options.list)
     if options.names:
         print('\n'.join(mutant['name'] for mutant in mutants))
+        return
+    if options.survivors:
+        print('\n'.join(mutant['name'] for mutant in mutants if 'survives' in mutant))
         return
     if not options.output:
         parser.error('--output is needed unless --names is given')
