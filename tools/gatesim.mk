@@ -12,7 +12,7 @@ GATESIM_THREADS ?= 4
 GATESIM_SIM ?= poppy sim
 
 # The REVISION register's metal field in release 2.0's base layers
-METAL_REVISION ?= 3
+METAL_REVISION ?= 4
 
 # scan_en reaches the last SCE pin 6.7 ns after the port at the slow corner (release 1.3, revision A). A violation
 # at a scan data input is passed over only where the port was low from this many ns before it, which leaves room

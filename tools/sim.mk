@@ -118,7 +118,7 @@ xcheck-fault: $(RTL_FILES) $(XCHECK_BENCH)
 # A failed RTL assertion does not stop the bench from printing BENCH PASS, so the control must also exit with 0.
 WINDOW_MUTANT_LIST := tests/mutants/window_slverr.txt
 WINDOW_MUTANT_DIR = $(BUILD_DIR)/window_mutants
-WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=3 +test=solver_only:+metal_revision=3
+WINDOW_MUTANT_RUNS := +test=window_during_solve:+metal_revision=4 +test=solver_only:+metal_revision=4
 WINDOW_MUTANT_JOBS := 4
 WINDOW_MUTANT_SIM = $(SIM) --threads 1 --build-threads 1 --top gnss_engine_tb +define+FUNCTIONAL -Itb \
   --timescale 1ns/1ps $(SIM_MODELS) $(patsubst rtl/%,$(WINDOW_MUTANT_DIR)/$$1/rtl/%,$(RTL_FILES)) $(BENCH_FILES)
@@ -203,7 +203,7 @@ link-bench: $(LINK_RTL) $(LINK_BENCH)
 # Every mutant's copy of rtl/ runs both unit benches, and is killed when one of them does not end with BENCH PASS.
 # The mutants of RESET_MUTANT_ENGINE_MUTANTS also run the top-level bench's reset_link run, whose last sweep
 # shows them at the ports. The unchanged copy runs every one of these beside them and must also exit with 0,
-# as in window-mutants.
+# as in window-mutants. A mutant that the list gives a reason to survive must survive, and is reported so.
 RESET_MUTANT_LIST := tests/mutants/reset_capture.txt
 RESET_MUTANT_DIR = $(BUILD_DIR)/reset_capture_mutants
 RESET_MUTANT_RUNS := capture link
@@ -224,6 +224,8 @@ reset-capture-mutants: $(CAPTURE_RTL) $(LINK_RTL) $(RTL_FILES) $(CAPTURE_BENCH) 
 	@rm -rf $(RESET_MUTANT_DIR) && mkdir -p $(RESET_MUTANT_DIR)
 	@[ -n "$(RESET_MUTANT_ENGINE_RUN)" ] || { echo "design.json lists no reset_link run"; exit 1; }
 	@names=$$(python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --names) || exit 1; \
+	survivors=" $$(python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --survivors | tr '\n' ' ') " \
+	  || exit 1; \
 	python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --output $(RESET_MUTANT_DIR)/control || exit 1; \
 	for name in $$names; do \
 	  python3 tests/mutants/apply_mutant.py --list $(RESET_MUTANT_LIST) --mutant $$name \
@@ -264,7 +266,10 @@ reset-capture-mutants: $(CAPTURE_RTL) $(LINK_RTL) $(RTL_FILES) $(CAPTURE_BENCH) 
 	  if [ -n "$$lost" ]; then echo "$$name NOT JUDGED, did not start:$$lost"; status=1; \
 	  elif [ $$name = control ] && [ -n "$$killed" ]; then echo "control FAILED in$$killed, $$seconds s: $$message"; status=1; \
 	  elif [ $$name = control ]; then echo "control passes every run, $$seconds s"; \
+	  elif [ -n "$$killed" ] && [ "$${survivors#* $$name }" != "$$survivors" ]; then \
+	    echo "$$name killed by$$killed, $$seconds s, but listed as surviving: $$message"; status=1; \
 	  elif [ -n "$$killed" ]; then echo "$$name killed by$$killed, $$seconds s: $$message"; \
+	  elif [ "$${survivors#* $$name }" != "$$survivors" ]; then echo "$$name SURVIVED as listed, $$seconds s"; \
 	  else echo "$$name SURVIVED, $$seconds s"; status=1; fi; \
 	done; \
 	exit $$status
