@@ -16,6 +16,10 @@ module gnss_capture_tb;
   localparam real        CORE_RESET_NS = 300.0;
   localparam int         ABORT_IDLE_CYCLES = 2048;
   localparam int         STOPPED_CYCLES = 200;      // from the second trigger to the restart of fe_clk
+  localparam int         DENSE_EDGES = 12;          // edges after the restart of the first case with a valid sample
+  localparam int         FIRST_EDGE_AFTER_RESTART = 5;
+  localparam int         FIRST_EDGE_AFTER_TRIGGER = 4;
+  localparam int         WAITING_EDGE_LIMIT = 5;    // latest first edge for a trigger that waits for packing
   localparam int         PACKING_STOP_CYCLES = 20;  // from CAPTURE_BUSY clear until packing has stopped
   localparam int         CAPTURE_CYCLES = 140000;   // a whole capture at one sample in four takes 115,000
   localparam int         READ_LATENCY = 4;          // clk edges from capture_read to capture_data
@@ -146,6 +150,7 @@ module gnss_capture_tb;
   // FRONT END
   bit samples_withheld;  // fe_clk runs with no valid sample
   bit every_cycle;       // a valid sample at every edge, not one in four
+  int dense_until_edge;  // every edge up to this one is valid too
   int lead_samples;
 
   // One sample in four is valid, and the data pins carry junk between valid samples. Capture 1 sees 1111
@@ -185,7 +190,7 @@ module gnss_capture_tb;
   always @(posedge fe_clk) begin
     #(FE_DRIVE_DELAY_NS);
     fe_phase = (fe_phase + 1) % 4;
-    if ((fe_phase == 0 || every_cycle) && !samples_withheld) begin
+    if ((fe_phase == 0 || every_cycle || fe_edge_count < dense_until_edge) && !samples_withheld) begin
       present_sample();
     end else begin
       fe_valid = 1'b0;
@@ -324,6 +329,7 @@ module gnss_capture_tb;
     recording = 1'b0;
     stop_armed = 1'b0;
     every_cycle = 1'b0;
+    dense_until_edge = 0;
     lead_samples = LEAD_SAMPLES;
     fe_clock_running = 1'b1;
     #(RESET_HOLD_NS);
@@ -339,9 +345,14 @@ module gnss_capture_tb;
     trigger_error_count = 0;
   endtask
 
+  int trigger_fe_edge;  // fe_clk edges before the clk edge that takes the trigger
+
   task automatic take_trigger(input string what);
     trigger = 1'b1;
-    clk_ticks(4);
+    @(posedge clk);
+    trigger_fe_edge = fe_edge_count;
+    #(DRIVE_DELAY_NS);
+    clk_ticks(3);
     trigger = 1'b0;
     clk_ticks(2);
     if (capture_busy !== 1'b1) begin
@@ -375,15 +386,19 @@ module gnss_capture_tb;
   endfunction
 
   // CASE
-  task automatic run_case(input bit late);
+  task automatic run_case(input bit late, input bit trigger_after_restart = 1'b0);
     int          waited;
     int          start;
     int          mismatches;
     int          shift;
     bit          shifted_match;
+    int          reference_edge;
+    int          first_edge;
+    int          expected_edge;
+    string       reference;
     logic [63:0] stored [WORDS];
 
-    case_name = late ? "late pointer" : "aligned pointer";
+    case_name = late ? "late pointer" : trigger_after_restart ? "trigger after the restart" : "aligned pointer";
     late_pointer = late;
     late_count = 0;
     power_on();
@@ -430,9 +445,11 @@ module gnss_capture_tb;
     note($sformatf("capture 1 aborted with cause %0d after %0d cycles without a word", capture_abort_cause,
                    abort_cycle - last_word_cycle - 1));
 
-    // Capture 2, triggered while fe_clk is stopped
+    // Capture 2, triggered while fe_clk is stopped unless the trigger follows the restart
     abort_count = 0;
-    take_trigger("capture 2");
+    if (!trigger_after_restart) begin
+      take_trigger("capture 2");
+    end
     for (int cycle = 0; cycle < STOPPED_CYCLES; cycle++) begin
       if (dut.capture_enable !== 1'b0) begin
         fail("the capture enable rose while fe_clk was stopped with packing high");
@@ -447,11 +464,29 @@ module gnss_capture_tb;
     driven_count = 0;
     packing_rise_edge = -1;
     restart_edge = fe_edge_count;
+    dense_until_edge = restart_edge + DENSE_EDGES;
     second_edge_push = 1'b0;
     second_edge_packing = 1'b1;
     fe_phase = 0;
     present_sample();
     fe_clock_running = 1'b1;
+    reference_edge = restart_edge;
+    reference = "restart";
+    expected_edge = FIRST_EDGE_AFTER_RESTART;
+
+    // Trigger between the first and second edges after the restart, while packing is still high
+    // Packing rises at the same fe_clk edge whenever such a trigger comes, so a later trigger counts fewer edges.
+    if (trigger_after_restart) begin
+      @(posedge fe_clk);
+      clk_tick();
+      take_trigger("capture 2");
+      if (trigger_fe_edge != restart_edge + 1) begin
+        fail("the trigger of capture 2 was not taken between the first and second fe_clk edges");
+      end
+      reference_edge = trigger_fe_edge;
+      reference = "trigger";
+      expected_edge = FIRST_EDGE_AFTER_TRIGGER;
+    end
 
     waited = 0;
     while (done_count == 0 && abort_count == 0 && waited < CAPTURE_CYCLES) begin
@@ -493,6 +528,31 @@ module gnss_capture_tb;
     // Read back
     for (int index = 0; index < WORDS; index++) begin
       read_word(index, stored[index]);
+    end
+
+    // First edge stored
+    // Every edge up to DENSE_EDGES carries a sample, so the data alone tells the first edge.
+    first_edge = -1;
+    for (int candidate = 0; candidate < DENSE_EDGES && first_edge < 0; candidate++) begin
+      shifted_match = 1'b1;
+      for (int index = 0; index < WORDS && shifted_match; index++) begin
+        shifted_match = stored[index] === expected_word(candidate, index);
+      end
+      if (shifted_match) begin
+        first_edge = driven_edge[candidate] - reference_edge;
+      end
+    end
+    if (first_edge < 0) begin
+      fail($sformatf("capture 2 starts at none of the samples from fe_clk edge 1 to %0d after the restart",
+                     DENSE_EDGES));
+    end else if (first_edge < 2 || first_edge > WAITING_EDGE_LIMIT + late) begin
+      fail($sformatf("capture 2 holds the samples from fe_clk edge %0d after the %s, outside edges 2 to %0d",
+                     first_edge, reference, WAITING_EDGE_LIMIT + late));
+    end else if (first_edge < expected_edge || first_edge > expected_edge + late) begin
+      fail($sformatf("capture 2 holds the samples from fe_clk edge %0d after the %s, expected edge %0d%s",
+                     first_edge, reference, expected_edge, late ? " or the next" : ""));
+    end else begin
+      note($sformatf("capture 2 holds the samples from fe_clk edge %0d after the %s", first_edge, reference));
     end
 
     mismatches = 0;
@@ -863,6 +923,7 @@ module gnss_capture_tb;
     case_name = "power-on";
     run_case(1'b0);
     run_case(1'b1);
+    run_case(1'b0, 1'b1);
     run_reset_case();
     run_stopped_reset_case(1);
     run_stopped_reset_case(2);
