@@ -203,8 +203,9 @@ Reset values are 0 unless stated. Fields not listed read as 0 and ignore writes.
      - REVISION
      - RO
      - [7:0] METAL_REVISION, the metal spin of the layout: 0 in release 1.2, 1 in release 1.3
-       (a metal fix on release 1.2's base layers), 2 in release 2.0 and 3 in release 2.1 (new
-       base layers each). A metal fix on release 2.1 will take 4. Bits [31:8] read 0.
+       (a metal fix on release 1.2's base layers), 2 in release 2.0, 3 in release 2.1 and 4 in
+       release 2.2 (new base layers each). A metal fix on release 2.2 will take 5. Bits [31:8]
+       read 0.
    * - 0x030, 0x034, 0x038
      - PRN_LIST0..2
      - RW
@@ -336,14 +337,15 @@ A capture stores (CAPTURE_MS+1) x 4,096 samples, with CAPTURE_MS taken at the tr
 first one stored is the first sample with ``fe_valid`` high that is registered at the port at
 or after the second or third rising edge of ``fe_clk`` after the ``clk`` edge at which the
 trigger is taken, by the phase of the two clocks. A synchronizer that resolves one edge late
-stays within that range. A trigger taken less than 20 cycles after the edge at which
-CAPTURE_BUSY clears waits for the previous capture's packing to stop, which can move that
-edge to the fifth, or to the sixth where a synchronizer resolves late. When the last one is
-in memory, CAPTURE_BUSY clears and CAPTURE_DONE is set. The capture aborts, clears
-CAPTURE_BUSY and sets CAPTURE_ABORT, when the front end is in reset (ABORT_CAUSE 1), or when
-no 16-sample word has reached the core domain for 2,048 core cycles (ABORT_CAUSE 2). At
-4.096 Msps words arrive every 449 cycles. After an abort the capture memory content is
-undefined.
+stays within that range. A trigger taken before the previous capture's packing has stopped
+waits for it, which can move that edge to the fifth, or to the sixth where a synchronizer
+resolves late. Packing stops within 20 cycles after the edge at which CAPTURE_BUSY clears,
+or, where ``fe_clk`` stops before then, by the third rising edge of ``fe_clk`` after it
+restarts. When the last one is in memory, CAPTURE_BUSY clears and CAPTURE_DONE is set. The
+capture aborts, clears CAPTURE_BUSY and sets CAPTURE_ABORT, when the front end is in reset
+(ABORT_CAUSE 1), or when no 16-sample word has reached the core domain for 2,048 core cycles
+(ABORT_CAUSE 2). At 4.096 Msps words arrive every 449 cycles. After an abort the capture
+memory content is undefined.
 
 Search
 ~~~~~~
@@ -473,8 +475,7 @@ directly.
        that had been passed to the register bank completes once, without a response. The engine keeps running,
        and the registers and ``irq`` keep their state.
    * - ``fe_rst_n``
-     - Resets the FIFO's write side, and its read side through a synchronized copy. Samples
-       are dropped. A capture in progress aborts with ABORT_CAUSE 1. FE_ACTIVE reads 0, and a
+     - Empties the sample FIFO. Samples are dropped. A capture in progress aborts with ABORT_CAUSE 1. FE_ACTIVE reads 0, and a
        trigger sets TRIGGER_ERROR.
 
 No port accepts a transfer while the logic behind it is in reset. An access in the first

@@ -63,8 +63,14 @@ domain and act at a clock edge when asserted as well as when released. Every reg
 handshake flop, request address or SRAM enable sees its input change inside its setup
 window. An asynchronous assertion would do that, and STA does not time it. The clocks must
 therefore run while these resets are low. ``fe_rst_n`` is asserted asynchronously, because
-``fe_clk`` can stop, and is released through its own synchronizer. The core's and the front
-end's reset states reach each other's domain through ``gnss_sync``.
+``fe_clk`` can stop, and is released through its own synchronizer. The front end's reset
+state reaches the core through ``gnss_sync``. The core's reaches ``fe_clk`` only through the
+sample FIFO's reset handshake. Either reset, once seen in ``clk``, holds the FIFO's read side
+cleared and withdraws ``write_release``. The write side clears its pointer at each ``fe_clk``
+edge at which it sees the release withdrawn, and answers with ``write_held``. The core lets the
+write side go once it sees the answer, and opens the read side when the answer has fallen again.
+A stop of ``fe_clk`` anywhere in a reset only delays the restart, and the write pointer is never
+cleared while the read side is open.
 
 Each synchronizer's output reaches its registers through a planned buffer tree, built in
 placement: at most 8 loads a buffer, leaves within 150 um and the level above within 400 um,
@@ -96,10 +102,10 @@ its toggle.
      - ``u_fe_reset``
      - ``fe_clk``
      - front-end reset, asserted at once, released at a clock edge
-   * - ``core_active_fe``
-     - ``u_core_active_fe``
+   * - ``write_enable``
+     - ``u_capture.u_write_release_sync``
      - ``fe_clk``
-     - the core is out of reset
+     - the core lets the FIFO's write side run
    * - ``fe_active_core``
      - ``u_fe_active_core``
      - ``clk``
@@ -213,7 +219,7 @@ control). The macros are counted apart.
      - 428
      - 69
      -
-   * - reset synchronizers, ``u_core_active_fe``, ``u_fe_active_core``, clock gates
+   * - reset synchronizers, ``u_fe_active_core``, clock gates
      - 15
      - 10
      -
