@@ -25,6 +25,10 @@ A reading of release 2.0's RTL against the interface specification found D36 and
 search of every crossing between ``clk``, ``axi_clk`` and ``fe_clk`` for the same two causes
 found D38 and the second half of D36. Release 2.1 (run r13) carries the fixes in new base layers.
 
+A reading of release 2.1 at its ports found D39, its spare report D40, and a reading of the
+interface specification against the design found D41. Release 2.2 (run r14) carries the fixes in
+new base layers.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -330,11 +334,10 @@ found D38 and the second half of D36. Release 2.1 (run r13) carries the fixes in
        about 150 um, and the metal fix of release 1.3 used up spares near the register bank.
      - low
      - Spare modules are placed to a 130 um cover, and the spare report holds every register
-       within 150 um of a spare of each kind, flop banks included. Over ``u_capture_ram3`` the
-       84.5 um north band leaves no place of the candidate grid, so solver registers placed
-       there stay out of reach, and the reach stands as a listed miss of the report.
-     - ``make spare-report`` on both revisions (r12), and its planted cases in CI; open over
-       ``u_capture_ram3``.
+       within 150 um of a spare of each kind, flop banks included. A column of the candidate
+       grid whose highest place falls in a keep-out gets a place in the highest spare row,
+       which covers the north band over ``u_capture_ram3`` (D40).
+     - ``make spare-report`` on both revisions (r14), and its planted cases in CI.
    * - D34
      - The placed utilization bound of the placement check (48.3%) predicted release 1.2's
        routed 50%, and release 1.3's RTL placed over it, which stood as a known miss.
@@ -385,3 +388,41 @@ found D38 and the second half of D36. Release 2.1 (run r13) carries the fixes in
      - low
      - The capture enable also waits for the FIFO to be empty.
      - ``make capture-bench`` (its core reset case) and ``make reset-capture-mutants``.
+   * - D39
+     - After a core reset during which ``fe_clk`` stops after the first or second of its edges
+       that follow the reset's effect, the FIFO's write side keeps its pointer through the
+       release and clears it only when ``fe_clk`` restarts, while the read side has restarted
+       from zero. The read side takes that backward step as up to seven words, and a capture
+       triggered before the restart stores them first: with the write pointer at 1, old words
+       fill capture words 0 to 6 and every sample is stored 112 places late.
+     - medium
+     - The FIFO's two sides restart together by a handshake. Either reset holds the read side
+       cleared and withdraws the write side's release. The write side clears its pointer at an
+       ``fe_clk`` edge and answers, and the read side opens only after the write side has been
+       let go again. No reset alone clears the write pointer.
+     - Bench run ``reset_core`` (``fe_clk`` stopped after the first and after the second edge),
+       ``make capture-bench`` and ``make reset-capture-mutants``.
+   * - D40
+     - Release 2.1's layouts left 145 registers of A and 41 of B beyond 150 um of a spare of
+       one kind, the farthest 390 um and 352 um away, where release 2.0 had 152 and 61, the
+       farthest 362 um and 337 um. The solver registers in the north band over
+       ``u_capture_ram3`` had no candidate place, since the band between that macro's keep-out
+       and the highest spare row is narrower than the 50 um grid.
+     - medium
+     - Each grid column whose highest place falls in a keep-out gets a candidate in the highest
+       spare row, and a module's cells are set centred on its place. No module goes within
+       70 um of ``u_capture_ram2``'s north-east corner, round which its read buses turn, and
+       global placement holds the west mouth of the band over ``u_capture_ram3`` to 20%.
+     - ``make spare-report`` on both revisions, with no listed miss: every register within
+       150 um of a spare of each kind, the farthest 144.3 um (A) and 138.8 um (B) away (r14).
+   * - D41
+     - The interface specification moved the first stored sample to the fifth edge only for a
+       trigger taken less than 20 cycles after CAPTURE_BUSY clears. After ``fe_clk`` stops
+       during a capture, packing stops only by the third edge after the restart, so a trigger
+       taken while it is stopped, hundreds of cycles after the abort, also stores from the
+       fifth edge.
+     - low
+     - The specification's Capture section gives the condition that the design uses: a trigger
+       taken before the previous capture's packing has stopped.
+     - ``make capture-bench`` (its first case: edge 5 after the restart with the write pointer
+       aligned and late, and edge 4 after a trigger taken between the first and second edges).
