@@ -13,12 +13,9 @@ export LAYOUT
 # list is wrong either way.
 FLOORPLAN_KNOWN_MISSES ?=
 
-# Checks of the spare report that are known to miss. In release 2.0 the north band over u_capture_ram3 is 84.5 um,
-# and the rows between that macro's keep-out and the highest spare places (under revision B's strip) are fewer
-# than the 50 um grid of candidate places, so the solver registers placed there lie up to 362 um (A) and 337 um
-# (B) from a spare. A candidate of their own below each uncovered register closed the reach, but left one gcell
-# edge over the derated capacity at the solver channel's mouth. The report fails when the list is wrong either way.
-SPARE_KNOWN_MISSES ?= reach
+# Checks of the spare report that are known to miss, as its --known-miss takes them. The report fails when the
+# list is wrong either way.
+SPARE_KNOWN_MISSES ?=
 
 include tools/tools.mk
 include tools/sim.mk

@@ -46,6 +46,16 @@ set ram_top [expr {double([$ram_box yMax]) / $dbu}]
 set corner_blockage [create_blockage -region [list $ram_east [expr {$ram_top - $ram_corner_size}] \
   [expr {$ram_east + $ram_corner_size}] [expr {$ram_top + $macro_halo}]] -max_density $ram_corner_density]
 
+# MOUTH OF THE BAND OVER u_capture_ram3
+# Cells in the north band over u_capture_ram3 reach the solver channel under it only round the macro's west end,
+# and cells placed at that end took the horizontal tracks of the band's mouth for their own wires, which left
+# gcell edges there over the derated capacity. The mouth is held to a low density.
+set ram_box [[$block findInst u_capture.u_capture_ram3.u_macro] getBBox]
+set ram_west [expr {double([$ram_box xMin]) / $dbu}]
+set band_blockage [create_blockage -region [list [expr {$ram_west - $macro_halo - $band_mouth_size}] \
+  [expr {double([$ram_box yMax]) / $dbu}] [expr {$ram_west + $band_mouth_size}] \
+  [expr {double([[$block getCoreArea] yMax]) / $dbu}]] -max_density $band_mouth_density]
+
 source flow/solver_region.tcl
 
 # GLOBAL PLACEMENT
@@ -54,6 +64,7 @@ global_placement -density $place_density -routability_driven -routability_target
   -timing_driven -keep_resize_below_overflow 0
 odb::dbBlockage_destroy $channel_blockage
 odb::dbBlockage_destroy $corner_blockage
+odb::dbBlockage_destroy $band_blockage
 odb::dbBlockage_destroy $mouth_blockage
 odb::dbRegion_destroy $multiplier_region
 write_db [stage_file 6 global]

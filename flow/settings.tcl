@@ -111,6 +111,8 @@ set fence_density 0.70                    ;# sizes the multiplier fence in the s
 set mouth_density 20                      ;# percent, in the solver channel's west mouth during global placement
 set ram_corner_density 20                 ;# percent, east of u_capture_ram2's north-east corner
 set ram_corner_size 60.0                  ;# um, the square held there
+set band_mouth_density 20                 ;# percent, at the west end of the north band over u_capture_ram3
+set band_mouth_size 60.0                  ;# um, held either side of that macro's west edge
 # The tree, the full setup repair after it and the hold buffers add routes that placement cannot see. A global
 # route of a placed design left 14 gcell edges over the derated capacity and the route stage's 173, so placement
 # aims its routability below the routes' full capacity.
@@ -139,6 +141,7 @@ set spare_clearance 10.0                  ;# from macro keep-outs and core edges
 set spare_row_width 30.0                  ;# a module's cells are set in rows this wide
 set spare_bin 100.0
 set spare_unit_share 0.15                 ;# of a bin's registers, for the bin to count in a unit's region
+set spare_bank_share 0.30                 ;# of a bin's registers, for a flop bank to count for a unit there
 set spare_register_bits 32
 set spare_bank 4                          ;# flops in each added bank
 

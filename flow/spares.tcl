@@ -38,6 +38,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The read buses of u_capture_ram2 turn round its north-east corner, so no module goes near it.
+set ram_box [[$block findInst u_capture.u_capture_ram2.u_macro] getBBox]
+set ram2_corner_x [expr {double([$ram_box xMax]) / $dbu + $macro_halo}]
+set ram2_corner_y [expr {double([$ram_box yMax]) / $dbu + $macro_halo}]
+set ram2_corner_reach [expr {$ram_corner_size + $spare_clearance}]
+lappend blocked [list [expr {$ram2_corner_x - $ram2_corner_reach}] [expr {$ram2_corner_y - $ram2_corner_reach}] \
+  [expr {$ram2_corner_x + $ram2_corner_reach}] [expr {$ram2_corner_y + $ram2_corner_reach}]]
+
 proc free_place {x y} {
   if {$x < $::core_left + $::spare_clearance || $x > $::core_right - $::spare_clearance ||
       $y < $::core_bottom + $::spare_clearance || $y > $::spare_top} {
@@ -76,10 +84,16 @@ foreach inst [$block getInsts] {
 # covers the most registers not yet covered is taken until none is left.
 set candidates {}
 for {set x [expr {$core_left + $spare_step / 2}]} {$x < $core_right} {set x [expr {$x + $spare_step}]} {
-  for {set y [expr {$core_bottom + $spare_step / 2}]} {$y < $core_top} {set y [expr {$y + $spare_step}]} {
-    if {[free_place $x $y]} {
+  set highest_free 0
+  for {set y [expr {$core_bottom + $spare_step / 2}]} {$y < $spare_top} {set y [expr {$y + $spare_step}]} {
+    set highest_free [free_place $x $y]
+    if {$highest_free} {
       lappend candidates [list $x $y]
     }
+  }
+  # A band between a macro's keep-out and the highest rows can be narrower than the grid step.
+  if {!$highest_free && [free_place $x $spare_top]} {
+    lappend candidates [list $x $spare_top]
   }
 }
 set reach [expr {$spare_cover * $spare_cover}]
@@ -131,7 +145,8 @@ while {[dict size $open]} {
 }
 
 # CELLS
-# A module's cells are set in rows from its place, and legalization moves them onto sites nearby.
+# A module's cells are set in rows centred on its place, as the cover measures from there, and legalization moves
+# them onto sites nearby. Rows that started at the place left a module's flop 30 um east of it.
 proc spare_master {name} {
   set master [$::db findMaster $name]
   if {$master eq "NULL"} {
@@ -188,14 +203,15 @@ proc build_module {prefix x y gates flops} {
     $inst setDoNotTouch 1
   }
 
-  set row_x $x
+  set left [expr {$x - $::spare_row_width / 2}]
+  set row_x $left
   set row_y $y
   foreach inst $cells {
     $inst setLocation [expr {round($row_x * $::dbu)}] [expr {round($row_y * $::dbu)}]
     $inst setPlacementStatus PLACED
     set row_x [expr {$row_x + double([[$inst getMaster] getWidth]) / $::dbu}]
-    if {$row_x > $x + $::spare_row_width} {
-      set row_x $x
+    if {$row_x > $left + $::spare_row_width} {
+      set row_x $left
       set row_y [expr {$row_y - $::row_height}]
     }
   }
@@ -236,8 +252,25 @@ dict for {key count} $bin_registers {
   }
 }
 
+# The clock tree and repair move registers, so a bin near the share bound can leave a region after placement.
+# Banks count for a unit, and go, only where it holds spare_bank_share of the bin's registers, or anywhere in its
+# region if it holds that share nowhere.
+proc bank_bins {unit} {
+  set bins {}
+  foreach item [dict get $::regions $unit] {
+    lassign $item bin count
+    if {$count >= $::spare_bank_share * [dict get $::bin_registers $bin]} {
+      lappend bins $bin
+    }
+  }
+  if {![llength $bins]} {
+    set bins [lmap item [dict get $::regions $unit] {lindex $item 0}]
+  }
+  return $bins
+}
+
 proc region_flops {unit} {
-  set bins [lmap item [dict get $::regions $unit] {lindex $item 0}]
+  set bins [bank_bins $unit]
   set flops 0
   foreach place $::flop_places {
     lassign $place x y count
@@ -264,11 +297,11 @@ while 1 {
   set best ""
   set best_score 0
   foreach unit $short {
-    foreach item [dict get $regions $unit] {
-      lassign $item bin count
+    foreach bin [bank_bins $unit] {
+      set count [dict get $bin_registers [list $bin $unit]]
       set score 0
       foreach other $short {
-        if {[lsearch -exact [lmap entry [dict get $regions $other] {lindex $entry 0}] $bin] >= 0} {
+        if {[lsearch -exact [bank_bins $other] $bin] >= 0} {
           incr score 1000
         }
       }
@@ -305,7 +338,7 @@ while 1 {
 }
 
 foreach unit $units {
-  puts [format "spares: %-12s region of %2d bins, %3d spare flops" $unit [llength [dict get $regions $unit]] \
-    [region_flops $unit]]
+  puts [format "spares: %-12s region of %2d bins, %3d spare flops in %2d of them" $unit \
+    [llength [dict get $regions $unit]] [region_flops $unit] [llength [bank_bins $unit]]]
 }
 puts "spares: $module modules, $bank flop banks, $spare_cells cells"

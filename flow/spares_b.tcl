@@ -28,6 +28,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The read buses of u_capture_ram2 turn round its north-east corner, so no module goes near it.
+set ram_box [[$block findInst u_capture.u_capture_ram2.u_macro] getBBox]
+set ram2_corner_x [expr {double([$ram_box xMax]) / $dbu + $macro_halo}]
+set ram2_corner_y [expr {double([$ram_box yMax]) / $dbu + $macro_halo}]
+set ram2_corner_reach [expr {$ram_corner_size + $spare_clearance}]
+lappend blocked [list [expr {$ram2_corner_x - $ram2_corner_reach}] [expr {$ram2_corner_y - $ram2_corner_reach}] \
+  [expr {$ram2_corner_x + $ram2_corner_reach}] [expr {$ram2_corner_y + $ram2_corner_reach}]]
+
 proc free_place_b {x y} {
   if {$x < $::core_left + $::spare_clearance || $x > $::core_right - $::spare_clearance ||
       $y < $::core_bottom + $::spare_clearance || $y > $::spare_top} {
@@ -92,10 +100,16 @@ foreach inst [$block getInsts] {
 # MODULES
 set candidates {}
 for {set x [expr {$core_left + $spare_step / 2}]} {$x < $core_right} {set x [expr {$x + $spare_step}]} {
+  set highest_free 0
   for {set y [expr {$core_bottom + $spare_step / 2}]} {$y < $spare_top} {set y [expr {$y + $spare_step}]} {
-    if {[free_place_b $x $y]} {
+    set highest_free [free_place_b $x $y]
+    if {$highest_free} {
       lappend candidates [list $x $y]
     }
+  }
+  # A band between a macro's keep-out and the highest rows can be narrower than the grid step.
+  if {!$highest_free && [free_place_b $x $spare_top]} {
+    lappend candidates [list $x $spare_top]
   }
 }
 set reach [expr {$spare_cover * $spare_cover}]
