@@ -78,7 +78,22 @@ if {$mode eq "func"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin -few_cells {*}$repair_limits
 }
+# The shift round sees the fast corners alone, so it only adds hold buffers and sizes no cell. Revision B's shift
+# round sized a load buffer down to buf_1, which then drove u_satellite_ram's A_BM[25] at 0.71 ns at the slow
+# corner, over the pin's limit of 0.60 ns.
+set sized_held {}
+if {$mode ne "func"} {
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+      lappend sized_held $inst
+    }
+  }
+}
 repair_timing -hold -hold_margin $hold_margin {*}$repair_limits
+foreach inst $sized_held {
+  $inst setDoNotTouch 0
+}
 detailed_placement
 
 set row_cells [dict create]
