@@ -350,11 +350,11 @@ new base layers.
      - medium
      - In revision B each tree root goes back beside its synchronizer's scan mux and each trunk
        repeater of the upper leg halfway between its driver and its loads. The AXI tree's root
-       net warned at 0.67 before the first; release 2.0's revision A shows no warning. B still
-       warns on two trunk nets of the held lower leg at 0.63 to 0.65, and an extra repeater on
-       every trunk net over 300 um left nine gcell edges over the derated capacity, so it was
-       not kept.
-     - The router's logs of both revisions, searched by the run record (r12); open in B.
+       net warned at 0.67 before the first. An extra repeater on every trunk net over 300 um
+       left nine gcell edges over the derated capacity, so it was not kept. Revision A shows no
+       warning. Release 2.2's B warns on a trunk net of the held lower leg at 0.63 to 0.64 and
+       on a tree net that climbs from the lower leg into the upper at 0.69.
+     - The router's logs of both revisions, searched by the run record (r14); open in B.
    * - D36
      - The AXI slave learns of the core reset through ``bank_ready``, which the register bank
        clears one ``clk`` edge after the core reset asserts. With ``rst_n`` falling while

@@ -197,11 +197,11 @@ Spare cells and metal revisions
 -------------------------------
 
 Both revisions carry spare modules and flop banks in their base layers, and a REVISION register
-at 0x02C whose METAL_REVISION field (bits 7:0) reads 3 in release 2.1 (2 in release 2.0, 1 in
-release 1.3, 0 before) and can be changed by wiring alone. A metal fix on release 2.1 will set it
-to 4. doc/metal_eco.rst describes them and the stage that makes a metal-only change.
-A metal-only revision keeps every cell, the pins and the outline, so the views change only in
-timing.
+at 0x02C whose METAL_REVISION field (bits 7:0) reads 4 in release 2.2 (3 in release 2.1, 2 in
+release 2.0, 1 in release 1.3, 0 before) and can be changed by wiring alone. A metal fix on
+release 2.2 will set it to 5. doc/metal_eco.rst describes them and the stage that makes a
+metal-only change. A metal-only revision keeps every cell, the pins and the outline, so the
+views change only in timing.
 
 What the chip must still do
 ---------------------------

@@ -42,21 +42,27 @@ in reset, and every output is open.
      - ``spare_mNN_tie_loK``
 
 The modules are chosen by a greedy cover, so that every logic register of revision A lies
-within 140 um of a module's place. Legalization spreads a module's cells, so the bound that
-``make spare-report`` checks is 160 um, which takes the statement of work's "about 150 um" as
-160 um. Revision B moves its upper leg's registers and places the same modules and banks again
-by the same rules on its own registers (``flow/spares_b.tcl``). Banks of four flops
-(``spare_bNN_flop_K``) are then added until each unit's region holds 36 spare flops: a new
-32-bit register and a bank in hand. A unit's region is every 100 um bin in which at least 15%
-of the logic registers are the unit's. Spare gates and tie cells are dont_touch. The flops are
-not, because the clock tree builder refuses a dont_touch register. Their clock pin is tied, so
-they stay off the scan chains.
+within 130 um of a module's place. The places are a 50 um grid clear of the notch and of every
+macro's keep-out by 10 um, below the rows that revision B gives up. A grid column whose highest
+place falls in a keep-out also gets a place in the highest of those rows, which covers a band
+over a macro narrower than the grid, and no module goes within 70 um of ``u_capture_ram2``'s
+north-east corner, round which its read buses turn. A module's cells are set in rows centred
+on its place. ``make spare-report`` checks that every logic register lies within 150 um of a
+spare of each kind, which leaves 20 um for legalization and later repair. Revision B moves
+its upper leg's registers and places the same modules and banks again by the same rules on its
+own registers (``flow/spares_b.tcl``). Banks of four flops (``spare_bNN_flop_K``) are then added
+until each unit's region holds 36 spare flops: a new 32-bit register and a bank in hand. A
+unit's region is every 100 um bin in which at least 15% of the logic registers are the unit's,
+and in revision A a bank goes only to a bin where the unit holds 30%, since the clock tree and
+repair can move a bin near 15% out of the region. Spare gates and tie cells are dont_touch.
+The flops are not, because the clock tree builder refuses a dont_touch register. Their clock
+pin is tied, so they stay off the scan chains.
 
 The REVISION register at 0x02C (interface specification, Registers) reads an 8-bit METAL_REVISION field. Each
 bit is driven by one of two tie cells of opposite value, ``u_regs.u_metal_revision.u_bitN_drive``
 and ``u_bitN_spare``, which stand side by side, and the other cell's output is open. Release
-2.1's base layers drive bits 0 and 1 from ``u_bit0_spare`` and ``u_bit1_spare`` (tie-high) and
-the other bits from their ``_drive`` cells (tie-low), so the field reads 3. Synthesis and the
+2.2's base layers drive bit 2 from ``u_bit2_spare`` (tie-high) and the other bits from their
+``_drive`` cells (tie-low), so the field reads 4. Synthesis and the
 layout stages keep all sixteen cells.
 
 Patch files

@@ -761,6 +761,10 @@ Macros are placed by bandwidth, by the floorplan stage's own queries on the inst
 - The capture's read buses and the trunks between the arm and the north band turn at
   ``u_capture_ram2``'s north-east corner, so a 60 um square of rows east of it is held to 20%
   density during global placement (release 2.1).
+- Cells in the north band over ``u_capture_ram3`` reach the solver channel only round the
+  macro's west end, so a 60 um square either side of that end, from the macro up to the north
+  edge, is held to 20% density during global placement (release 2.2). Without it, global
+  routing ran 28 gcell edges over the derated capacity at the band's mouth.
 - A channel that pins face is at least 80 um wide, and macro edges without pins stand 10 um
   apart. In each FFT row the gap between the first two macros is 15 um and the row ends 5 um
   from the leg's east edge (release 2.0), because the gaps are the butterfly channel's only way

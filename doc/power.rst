@@ -370,8 +370,21 @@ gates to the AXI link and the capture enable, and the layouts are new. The whole
 clock tree's buffers, inverters and gates take 3.704 mW (3.870 in release 2.0), the register
 clock pins 5.151 mW (5.156), the registers' data 2.006 mW, the combinational logic 2.799 mW and
 the SRAMs 5.580 mW, as in release 2.0. Idle draws 3.238 mW in A and 3.284 mW in B (3.233 and
-3.571 in release 2.0). The lists below are release 2.0's (r12); release 2.1's idle run was not
-read group by group.
+3.571 in release 2.0).
+
+Release 2.2
+-----------
+
+Run on release 2.2's routed layouts and sign-off parasitics (run r14, commit cc284d5), with
+``METAL_REVISION=4``. The RTL change of the release, the FIFO's reset handshake, adds five
+registers net, and the layouts are new. The whole run draws 19.631 mW in A and 19.793 mW in B,
+within 0.04% of sign-off's 19.639 and 19.800 mW. In A the clock tree's buffers, inverters and
+gates take 4.068 mW (3.704 in release 2.1), the register clock pins 5.178 mW, the registers'
+data 2.044 mW, the combinational logic 2.710 mW and the SRAMs 5.580 mW. B's tree takes 4.252 mW.
+The rise of 0.34 mW (A) and 0.38 mW (B) over release 2.1 lies in the tree, which the new
+placement built again with 1,027 buffers and inverters in A and 1,111 in B. Idle draws 3.363 mW
+in A and 3.386 mW in B. The lists below are release 2.0's (r12); neither release 2.1's nor 2.2's
+idle run was read group by group.
 
 Idle
 ----
