@@ -278,6 +278,28 @@ over the area of the placement rows (the L-shaped core less macros and their kee
      - 0 (deck), 0 (router)
      - 717,508
      - 55.6%
+   * - r14 A, release 2.2, new base layers from the RTL, sign-off
+     - cc284d5
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 45,588 placed
+     - +0.935
+     - 0
+     - +0.034
+     - 0 edges
+     - 0 (deck), 0 (router)
+     - 722,131
+     - 50.7%
+   * - r14 B, release 2.2, new base layers from the RTL, sign-off
+     - cc284d5
+     - GDS, whole sign-off with ``--record`` and ``--release``: SIGNOFF PASS
+     - 45,626 placed
+     - +0.615
+     - 0
+     - +0.062
+     - 0 edges
+     - 0 (deck), 0 (router)
+     - 721,039
+     - 55.9%
 
 Records of the runs that decided something:
 
@@ -292,3 +314,4 @@ Records of the runs that decided something:
 - r11_release_1_3.rst
 - r12_release_2_0.rst
 - r13_release_2_1.rst
+- r14_release_2_2.rst
