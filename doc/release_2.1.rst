@@ -112,12 +112,12 @@ Before and after
 Known limitations
 -----------------
 
-- A core reset during which ``fe_clk`` stops after the first of the three edges that the write
-  side needs to clear its pointer, and stays stopped through the release, can still let a
-  capture store old words when ``fe_clk`` restarts. Found by reasoning, not tested.
+- A core reset during which ``fe_clk`` stops after the first or second of its edges that follow
+  the reset's effect lets a capture triggered before the restart store up to seven old FIFO
+  words first (D39). Release 2.2 mends it.
 - Spare reach over ``u_capture_ram3`` (D33): 145 registers of A and 41 of B lie beyond 150 um of
   a spare of one kind, the farthest 390 um (A) and 352 um (B) away, in the rows under the 84.5 um
-  north band. The spare report lists it as a known miss.
+  north band. The spare report lists it as a known miss. Release 2.2 closes it (D40).
 - The block routes with little in hand: A needed a corner of ``u_capture_ram2`` held, and B's
   spread ran 11 and one edges over at 65% and 70% before 75% routed.
 - Static IR drop is 0.349% (A) and 0.375% (B) at the assumed feed points, under the 3% limit.
