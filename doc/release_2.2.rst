@@ -9,7 +9,9 @@ reads 4. Both revisions were built from commit cc284d5 and signed off by ``make 
 SIGNOFF_FLAGS=--record`` (run r14), with ``signoff`` 1.6d and the kit's cell Liberty, revision
 0.1.4: SIGNOFF PASS for both, with every own check and closing check passing, and ``make
 release-signoff`` passed on both revisions on the same layouts. The run used the working
-checkout on a machine whose ``build/`` was empty at the start of the session.
+checkout on a machine whose ``build/`` was empty at the start of the session, and was not
+repeated in a clean clone. Release 2.2 is commit f35d4a4, which holds this note, the run record
+and ``runs/signoff.csv``.
 
 What changed from 2.1
 ---------------------
