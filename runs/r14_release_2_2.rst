@@ -27,10 +27,18 @@ withdraws the write side's release (``write_release``, synchronized into ``fe_cl
 withdrawn and answers with ``write_held``, which returns to ``clk``. The core gives the release
 again only after that answer, and opens the read side (``read_open``) once the answer has
 cleared. The separate core-active synchronizer into ``fe_clk`` is gone, and sign-off's crossing
-list names ``write_release`` and ``write_held`` in its place. The same search over ``fe_rst_n``
-and ``axi_aresetn`` found no other crossing whose sides leave a reset apart: ``fe_rst_n`` now
-clears the pointer through the same handshake, and the AXI link was mended for this cause in
-release 2.1.
+list names ``write_release`` and ``write_held`` in its place.
+
+We read every other crossing of the RTL for the same cause under each of the three resets. The
+FIFO's read pointer crosses into ``fe_clk`` only to make ``full``, and the write side runs
+again only after the handshake, by which time that copy has settled. ``fe_rst_n`` now empties
+the FIFO through the same handshake, since ``fe_active`` falls with it and withdraws the
+release. The capture enable and ``packing``'s return both start at the value that holds the
+capture back (``packing_seen`` resets to 1), so a stop on either side only delays the next
+capture. The AXI link's flags cross between ``clk`` and ``axi_clk``, which run through every
+reset, and were mended for this cause in release 2.1 (D36). This reading was not checked by a
+proof. The bench and the capture unit's bench run the ``fe_clk`` stops around a core reset. No
+bench stops ``fe_clk`` around an ``fe_rst_n`` alone: that case rests on the reading above.
 
 Tests against release 2.1
 -------------------------
