@@ -123,8 +123,10 @@ Known limitations
 - The mutant that lets the capture enable ignore the FIFO (release 2.1's mend of D38) survives:
   with the handshake the FIFO is empty whenever the enable can rise. It is listed with that
   reason.
-- Revision B's router logs hold three crosstalk warnings on two nets of the core reset tree, at
-  0.63 to 0.69 of the supply (D35). Release 2.1's had none. No sign-off check covers crosstalk.
+- Revision B's router logs warn that switching neighbours could move a trunk net of the core
+  reset tree by 0.64 of the supply, from the route stage to the last ECO round, and a tree net by
+  0.69 at placement and the clock tree only (D35). Release 2.1's had none. No sign-off check
+  covers crosstalk.
 - The block routes with little in hand: A needs the corner of ``u_capture_ram2`` and the mouth
   of the band over ``u_capture_ram3`` held, and B its spread at 75%.
 - Static IR drop is 0.468% (A) and 0.372% (B) at the assumed feed points, under the 3% limit.

@@ -244,15 +244,18 @@ listed miss; the power breakdown (whole runs 19.631 and 19.793 mW, -0.04% agains
 The closing checks compared B's pins with A's and both revisions' with release 1.3's (PINS
 PASS) and ran the planted faults of the four-state run, the strict antenna deck, the pin
 comparisons, the gate-level judge and the metal-fix stage. Revision A's router logs hold no
-crosstalk warning (RSZ-9971). B's hold three, on two nets of the core reset tree::
+crosstalk warning (RSZ-9971). B's warn on two nets of the core reset tree::
 
-   [WARNING RSZ-9971] Switching neighbours could flip 1 net(s) ahead of set or reset pins:
-     core_reset_tree_net_1_3755378 may move by 0.69 of the supply.
-   [WARNING RSZ-9971] ... core_reset_trunk_12_net55397 may move by 0.63 of the supply.
-   [WARNING RSZ-9971] ... core_reset_trunk_12_net55397 may move by 0.64 of the supply.
+   place, cts:           core_reset_tree_net_1_3755378 may move by 0.69 of the supply.
+   route, eco_shift:     core_reset_trunk_12_net55397 may move by 0.64 of the supply.
+   eco:                  core_reset_trunk_12_net55397 may move by 0.63 of the supply.
 
-Their drivers are already ``buf_8`` and ``buf_16``, and the nets run about 350 um, the trunk in
-the held lower leg and the tree net from it into the upper leg. D35 stays open in B.
+The tree net's warning goes once the route stage has global routes. The trunk net's stays to the
+last round. Their drivers are already ``buf_8`` and ``buf_16``, and the nets run about 350 um,
+the trunk in the held lower leg and the tree net from it into the upper leg. A trial in a copy
+of the flow gave the 17 reset trunk nets twice the spacing from the route stage on: A routed
+clean with no warning, but B's trunk net still warned at 0.62 and its global route ended one
+edge over the derated capacity, so it was not kept. D35 stays open in B.
 
 Not run
 -------
