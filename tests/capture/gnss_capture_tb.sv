@@ -764,20 +764,22 @@ module gnss_capture_tb;
                    mismatches));
   endtask
 
-  // CORE RESET WITH FE_CLK STOPPED AFTER ONE OR TWO EDGES
-  // Capture 1 stores STOPPED_STALE_WORDS words of 1111, sent at every edge, and is ended by the watchdog. rst_n
-  // then falls, fe_clk makes fe_edges rising edges and stops low, and capture 2 is triggered before fe_clk runs
-  // again with random samples at every edge. Capture 2 must start at the sample of edge 2 or 3 after the restart.
-  task automatic run_stopped_reset_case(input int fe_edges);
+  // RESET WITH FE_CLK STOPPED AFTER ONE OR TWO EDGES
+  // Capture 1 stores STOPPED_STALE_WORDS words of 1111, sent at every edge, and is ended by the watchdog. rst_n,
+  // or fe_rst_n alone where front_end is set, then falls, fe_clk makes fe_edges rising edges and stops low, and
+  // capture 2 is triggered before fe_clk runs again with random samples at every edge. Capture 2 must start at the
+  // sample of edge 2 or 3 after the restart. With fe_edges 0, fe_clk stops before fe_rst_n falls.
+  task automatic run_stopped_reset_case(input int fe_edges, input bit front_end = 1'b0);
     int          waited;
     int          start;
     int          old_words_stored;
     int          mismatches [2];
     logic [63:0] stored [WORDS];
 
-    case_name = $sformatf("core reset, fe_clk stopped after %0d edges", fe_edges);
-    if (fe_edges == 1) begin
-      case_name = "core reset, fe_clk stopped after 1 edge";
+    case_name = $sformatf("%s, fe_clk stopped after %0d edge%s", front_end ? "front-end reset" : "core reset",
+                          fe_edges, fe_edges == 1 ? "" : "s");
+    if (fe_edges == 0) begin
+      case_name = "front-end reset, fe_clk stopped before it";
     end
     late_pointer = 1'b0;
     samples_withheld = 1'b0;
@@ -805,8 +807,8 @@ module gnss_capture_tb;
       return;
     end
 
-    // Core reset
-    // rst_n waits until packing has stopped. Sooner, fe_clk would stop with packing high and move the start of
+    // Reset
+    // The reset waits until packing has stopped. Sooner, fe_clk would stop with packing high and move the start of
     // capture 2 later, as after a trigger within PACKING_STOP_CYCLES of an abort.
     while (cycle_count < abort_cycle + PACKING_STOP_CYCLES) begin
       clk_tick();
@@ -814,8 +816,20 @@ module gnss_capture_tb;
     abort_count = 0;
     done_count = 0;
     trigger_error_count = 0;
+    if (fe_edges == 0) begin
+      fe_clock_running = 1'b0;
+      clk_ticks(10);
+      if (dut.packing_seen !== 1'b0 || fe_clk !== 1'b0) begin
+        fail("capture 1 did not leave packing low and fe_clk stopped low");
+        return;
+      end
+    end
     clk_tick();
-    rst_n = 1'b0;
+    if (front_end) begin
+      fe_rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+    end
     fork
       #(RESET_HOLD_NS);
       begin
@@ -824,8 +838,28 @@ module gnss_capture_tb;
       end
     join
     clk_tick();
-    rst_n = 1'b1;
-    clk_ticks(2);
+    if (front_end) begin
+      if (fe_active !== 1'b0 || fe_clk !== 1'b0) begin
+        fail("fe_active is still high or fe_clk still runs in the front-end reset");
+      end
+      note($sformatf("fe_clk stopped in the front-end reset with the write pointer at %0d",
+                     dut.u_fifo.write_binary));
+      fe_rst_n = 1'b1;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    // fe_active rises at the second clk edge after the front-end reset's release, and a trigger sampled before it
+    // would set TRIGGER_ERROR. The trigger is high at that edge, so capture 2 starts at the next one.
+    clk_tick();
+    if (front_end) begin
+      trigger = 1'b1;
+    end
+    clk_tick();
+    if (front_end && (fe_active !== 1'b1 || fe_clk !== 1'b0)) begin
+      fail("fe_active did not rise with fe_clk stopped after the front-end reset");
+      return;
+    end
 
     // Capture 2 waits with fe_clk stopped
     take_trigger("capture 2");
@@ -913,7 +947,7 @@ module gnss_capture_tb;
 
   // WATCHDOG
   initial begin
-    wait (cycle_count >= 5 * (CAPTURE_CYCLES + 4 * ABORT_IDLE_CYCLES + 2 * STOPPED_CYCLES + 10000));
+    wait (cycle_count >= 6 * (CAPTURE_CYCLES + 4 * ABORT_IDLE_CYCLES + 2 * STOPPED_CYCLES + 10000));
     fail("watchdog: the bench is not done");
     $finish;
   end
@@ -927,6 +961,9 @@ module gnss_capture_tb;
     run_reset_case();
     run_stopped_reset_case(1);
     run_stopped_reset_case(2);
+    run_stopped_reset_case(1, 1'b1);
+    run_stopped_reset_case(2, 1'b1);
+    run_stopped_reset_case(0, 1'b1);
     clk_ticks(10);
     if (failures == 0) begin
       $display("BENCH PASS");
