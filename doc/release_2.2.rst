@@ -118,8 +118,8 @@ Known limitations
 - The bench's ``reset_core`` run judges the capture after an ``fe_clk`` stop through the search
   results and the edge of CAPTURE_DONE, not sample by sample, since the capture RAMs are not
   readable at the ports. ``make capture-bench`` compares every word on the capture unit alone.
-- No bench stops ``fe_clk`` around an ``fe_rst_n`` alone. That the handshake covers it rests on
-  a reading of the crossings (run record r14).
+- An ``fe_rst_n`` alone with ``fe_clk`` stopped is run on the capture unit only, with its port
+  driven directly, not through the engine's front-end reset synchronizer.
 - The mutant that lets the capture enable ignore the FIFO (release 2.1's mend of D38) survives:
   with the handshake the FIFO is empty whenever the enable can rise. It is listed with that
   reason.

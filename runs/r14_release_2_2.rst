@@ -37,8 +37,13 @@ release. The capture enable and ``packing``'s return both start at the value tha
 capture back (``packing_seen`` resets to 1), so a stop on either side only delays the next
 capture. The AXI link's flags cross between ``clk`` and ``axi_clk``, which run through every
 reset, and were mended for this cause in release 2.1 (D36). This reading was not checked by a
-proof. The bench and the capture unit's bench run the ``fe_clk`` stops around a core reset. No
-bench stops ``fe_clk`` around an ``fe_rst_n`` alone: that case rests on the reading above.
+proof. The bench and the capture unit's bench run the ``fe_clk`` stops around a core reset, and
+the capture unit's bench also stops ``fe_clk`` after one or two edges of an ``fe_rst_n`` alone,
+or before it, with the write pointer at 1: all three runs store only new samples, and two new
+mutants, each undoing half of the handshake's answer to FE_ACTIVE, fail them. A third, which
+drops that answer altogether, survives every run and is listed as equivalent (after
+``fe_rst_n`` alone both pointers stay equal). The unit bench drives ``fe_rst_n`` directly, not
+through the engine's front-end reset synchronizer.
 
 Tests against release 2.1
 -------------------------
