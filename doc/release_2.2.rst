@@ -38,8 +38,10 @@ that follows the core reset's effect, with the write pointer at 1 and the trigge
 the restart. It fails on release 2.1's RTL (the search results put the samples about 112 places
 late, and CAPTURE_DONE comes at edge 3,986) and passes on release 2.2's. ``make capture-bench``
 runs the same cases on the capture unit, word by word, and checks the edge of the first stored
-sample after an ``fe_clk`` stop. ``make reset-capture-mutants`` gained two mutants of the
-handshake, both killed.
+sample after an ``fe_clk`` stop. It also stops ``fe_clk`` around an ``fe_rst_n`` alone, after
+one or two edges or before it. ``make reset-capture-mutants`` gained four mutants of the
+handshake that its runs kill, and a fifth, which drops its answer to ``fe_rst_n`` altogether,
+listed as equivalent.
 
 Layout (doc/plan.rst, Floorplan; doc/metal_eco.rst; run record r14):
 
