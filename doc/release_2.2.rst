@@ -10,7 +10,7 @@ SIGNOFF_FLAGS=--record`` (run r14), with ``signoff`` 1.6d and the kit's cell Lib
 0.1.4: SIGNOFF PASS for both, with every own check and closing check passing, and ``make
 release-signoff`` passed on both revisions on the same layouts. The run used the working
 checkout on a machine whose ``build/`` was empty at the start of the session, and was not
-repeated in a clean clone. Release 2.2 is commit e1a3d28, which holds this note, the run record
+repeated in a clean clone. Release 2.2 is commit 8657d48, which holds this note, the run record
 and ``runs/signoff.csv``.
 
 What changed from 2.1
